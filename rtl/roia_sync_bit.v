@@ -1,0 +1,25 @@
+// Two-flop synchronizer for a level
+
+module roia_sync_bit (
+    input      clk,
+    input      rst,
+    input      d,
+    output     q
+);
+
+    reg stage1;
+    reg stage2;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= d;
+            stage2 <= stage1;
+        end
+    end
+
+    assign q = stage2;
+
+endmodule
