@@ -211,7 +211,7 @@ for the x axis. The y axis is the same with ``y0``, ``y1``, ``ORIGIN_Y`` and ``H
 1. Extent, in 1/16 pixel: ``e = x1 - x0`` if ``x1 > x0``, else ``e = 0``.
    An empty or inverted box therefore samples one point, ``x0 - 0.5``, in that axis.
 2. Sample step, Q.8, truncated: ``s = floor(e * 8 / 7)``. This is the extent divided by 14
-   (seven bins of two samples), kept to eight fraction bits. ``s`` is at most 18,724.
+   (seven bins of two samples), kept to eight fraction bits. ``s`` is at most 18,723.
 3. Position of sample ``k`` (0 to 13), relative to the window origin:
    ``p(k) = 16 x0 - 128 + floor(s / 2) + k s - 256 ORIGIN_X``.
    The ``- 128`` is the half-pixel alignment and ``floor(s / 2)`` centres the samples in
