@@ -374,8 +374,9 @@ queued, being sampled, or in a batch that has not yet left, and ``QUEUE_COUNT`` 
 the boxes in the queue (0 to 8).
 
 The counters are 32 bits and wrap. The status bits and counters are copies that the
-core sends to the register side continuously; a read shows values at most 2 us old
-(in practice a few ``apb_clk`` cycles). The copies read as zero after ``apb_rst_n``
+core sends to the register side whenever one of them changes, and at the end of either
+reset. A copy takes about six ``apb_clk`` cycles to arrive, so a read shows values that
+are at most a few hundred nanoseconds old. The copies read as zero after ``apb_rst_n``
 until the first copy arrives.
 
 Two accesses never meet inside the block: APB is the only writer of the registers.
@@ -419,8 +420,8 @@ Both together: the block returns to its state after power-up.
 
 The first APB access after ``apb_rst_n`` rises: ``apb_pready`` and ``apb_prdata`` are set
 whenever ``apb_psel`` is high and the previous cycle did not complete a transfer. An access
-whose setup phase falls in the reset tail therefore completes one cycle late, with the
-right data, and never hangs.
+whose setup phase falls in the reset tail therefore completes one cycle late (two when
+its access phase falls there too), with the right data, and never hangs.
 
 Scan
 ----

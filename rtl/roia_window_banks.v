@@ -1,0 +1,45 @@
+// Window banks, pixel (c, r) in bank {r[0], c[1:0]} at address {r[4:1], c[5:2]}
+
+module roia_window_banks (
+    input          clk,
+
+    input          wr_en,
+    input          wr_parity,
+    input  [7:0]   wr_addr,
+    input  [127:0] wr_data,
+
+    input  [7:0]   rd_ce,
+    input  [63:0]  rd_addr,
+    output [255:0] rd_data
+);
+
+    genvar bank;
+
+    generate
+        for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
+            localparam [0:0] PARITY = (bank >= 4);
+            localparam PIXEL = bank % 4;
+
+            wire       write;
+            wire [7:0] addr;
+
+            assign write = wr_en & (wr_parity == PARITY);
+            assign addr = write ? wr_addr : rd_addr[8*bank+7:8*bank];
+
+            roia_sram_256x32 u_bank (
+                .clk  (clk),
+                .ce   (rd_ce[bank] | write),
+                .we   (write),
+                .addr (addr),
+                .wdata(wr_data[32*PIXEL+31:32*PIXEL]),
+                .rdata(rd_data[32*bank+31:32*bank])
+            );
+
+            // reads and writes never meet on a bank
+            always @(posedge clk) begin
+                assert (!(rd_ce[bank] && write));
+            end
+        end
+    endgenerate
+
+endmodule
