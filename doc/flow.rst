@@ -1,0 +1,284 @@
+Mindelo-ROIA implementation flow
+================================
+
+Mindelo-ROIA is one flat ASAP7 block with ten SRAM macros: eight ``fakeram7_256x32``
+window banks (8.36 x 42.0 um) and two ``fakeram_256x64`` batch buffers (16.72 x 42.0 um).
+Data flows west to east, so the floorplan puts the feature and descriptor pins on the
+west edge, the banks in a spine a little west of centre, and the batch buffers against
+the east edge next to the crop pins. Synthesis runs in ORFS. Floorplan, power grid, scan
+and placement are our own OpenROAD scripts in ``flow/``, driven by the ``Makefile``.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is sized for 53% utilization of standard cells and macros, from the cell area
+of the synthesized netlist, at an aspect ratio of 1.6 with the long side west to east.
+The figures below come from ``make synth`` of the complete RTL at ``LANE_CHANNELS`` 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells (synthesis)
+     - 4,402.5 um2
+   * - Macros, 8 x 8.36 x 42.0 + 2 x 16.72 x 42.0
+     - 4,213.4 um2
+   * - Core needed, (4,402.5 + 4,213.4) / 0.53
+     - 16,256 um2
+   * - Core height, 47 x 2.16
+     - 101.52 um
+   * - Core width, sqrt(1.6 x 16,256) on a 0.108 um grid
+     - 161.244 um
+   * - Utilization and aspect ratio
+     - 52.6%, 1.588
+   * - Core margin on every side
+     - 2.16 um
+   * - Die
+     - 165.564 x 105.84 um
+
+The height is a multiple of 2.16 um because the bank rows stand flush with both the
+north and the south core edge. A bank's M4 pins sit on the M4 tracks (0.048 um pitch)
+only when its origin is on that pitch, and the rows are 0.27 um high, so both core edges
+must lie on a multiple of 2.16 um. Rounding the ideal height (100.80 um) to that grid and
+keeping the ideal width splits the error evenly between utilization and aspect ratio,
+and each stays inside its tolerance (1 point and 0.02).
+
+The outline is fixed at RTL freeze. ``make outline`` derives it again from the
+synthesized netlist and writes ``flow/outline.tcl``, which is committed. The floorplan
+check fails once the netlist has moved the utilization by more than a point.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The window banks form a spine of two rows. The four banks of row parity 0 (bank index
+0 to 3) stand flush with the north core edge and the four of parity 1 (4 to 7) flush with
+the south edge, in column order from west to east. In each row the banks face each other
+in pairs across a pin channel: the west bank of a pair is mirrored (MY) so that its pins
+face east, and the east bank is unrotated with its pins facing west. The two pairs of a
+row stand back to back. The channel is 14.04 um wide, the first multiple of two sites
+above 14 um, so the rows inside it keep about 10 um between the halos and get their taps.
+The spine is 4 x 8.36 + 2 x 14.04 = 61.52 um wide.
+
+The spine stands where west and east logic get the same density. Flat synthesis names
+only registers, SRAMs and clock gates after their unit, so every other gate is counted
+to the unit of the first register whose input cone holds it. The west units (loader,
+box queue, stepper, APB registers and the reset synchronizers) come to 1,151.8 um2, the
+east units (lanes, bin average, packer) to 2,711.9 um2, and the gather in the band between
+the bank rows to 538.8 um2. The west thus gets 29.8% of the free area outside the spine,
+(161.244 - 61.52) x 101.52 - 2 x 16.72 x 42.0 = 8,719.5 um2, which is 25.596 um of width.
+The band between the bank rows is 101.52 - 2 x 42.0 = 17.52 um high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+   * - ``u_window_banks`` bank 0, 4
+     - MY
+     - (27.756, 61.680), (27.756, 2.160)
+   * - bank 1, 5
+     - R0
+     - (50.156, 61.680), (50.156, 2.160)
+   * - bank 2, 6
+     - MY
+     - (58.516, 61.680), (58.516, 2.160)
+   * - bank 3, 7
+     - R0
+     - (80.916, 61.680), (80.916, 2.160)
+   * - ``u_packer`` buffer 0, 1
+     - R0
+     - (146.684, 61.680), (146.684, 2.160)
+
+The batch buffers stand flush with the east core edge, buffer 0 in the north-east corner
+and buffer 1 in the south-east corner, with their pins facing west. The crop pins use the
+gap between them. ``place_macro`` puts each macro on the manufacturing grid and its pins
+on track. The script finds the banks by master and takes the bank index from the
+instance name, so the placement follows the RTL's bank numbering.
+
+Every SRAM has a 2 um halo, and the tap cell step cuts the rows within 2 um of it. A
+soft placement blockage covers each pin channel between the halos. Global placement
+then leaves the channels free, while legalization can still put repair and hold buffers
+next to the pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Span (share of the core side, from its start)
+   * - ``desc_*``
+     - west
+     - 0.55 to 0.95, above the feature pins
+   * - ``feat_*``
+     - west
+     - 0.10 to 0.55
+   * - ``crop_*``
+     - east
+     - between the batch buffers' halos
+   * - ``apb_*``
+     - south
+     - 0.02 to 0.30, below the APB registers
+   * - ``core_clk``, ``apb_clk``, ``core_rst_n``, ``apb_rst_n``, ``scan_*``
+     - south
+     - 0.30 to 0.60
+   * - none
+     - north
+     -
+
+Pins on the west and east edges are on M4, those on the south edge on M5, the platform's
+pin layers. Signals route on M2 to M7, with clocks on M4 to M7.
+
+Power grid
+~~~~~~~~~~
+
+The block's supply pins are the M9 straps. M8 and M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails on the rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - stripes
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - stripes
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - straps
+   * - M8
+     - horizontal
+     - 1.6
+     - 21.6
+     - straps
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - straps and block pins
+   * - M5 over SRAMs
+     - vertical
+     - 0.12
+     - 2.16
+     - macro grid onto the M4 supply pins, joined to M6
+
+The default via arrays between M6 and M7 and between M8 and M9 break the rule deck's
+cut spacing, so those connections use cut pitches of 0.078 um and 0.114 um.
+
+Flow
+----
+
+Each stage reads the previous stage's result from ``build/flow/results`` and writes its
+own, with a report in ``build/flow/reports`` and a log in ``build/flow/logs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Result
+     - Work
+   * - ``synth``
+     - ORFS, ``flow/config.mk``
+     - ``1_synth.v``
+     - Yosys at the slow corner, LVT first, no adder map, no ABC inside ``synth``
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - ``2_floorplan.odb``
+     - outline, rows, tracks, SRAMs, halos, blockages, pins, taps
+   * - ``pdn``
+     - ``flow/pdn.tcl``
+     - ``3_pdn.odb``
+     - power grid, supply connectivity
+   * - ``scan``
+     - ``flow/scan.tcl``
+     - ``4_scan.odb``, ``4_scan_chains.txt``
+     - scan flops, global placement for the order, eight chains
+   * - ``place``
+     - ``flow/place.tcl``
+     - ``5_place.odb``, ``5_place.v``
+     - timing-driven placement, port buffers, repair, legalization
+
+``make`` builds to placement. Every stage is a file target behind a stamp in
+``build/flow/stamps`` that holds the hash of its inputs (scripts, settings, SDC, RTL,
+the previous result) and of its make settings. The stamp is rewritten only when that
+hash changes, so a stage reruns for new content and never for a new date alone.
+``THREADS`` (default 8) is part of the hash, and a run with the same inputs and threads
+gives the same databases.
+
+Synthesis maps every flop to ``DFFHQN``, since ``DFFHQx4`` has no scan twin and is kept
+out on make's command line (the platform sets its own list of cells not to use). The
+clock gates of the RTL are instantiated cells and stay as they are. ``LANE_CHANNELS``
+can be given to ``make``, and ``make synth-trial`` synthesizes at 2 into
+``build/flow/lanes2``. At 4 the netlist has 34,937 cells, at 2 it has 26,855 (cell
+counts of each synthesis's statistics, macros included), so 4 stays, being nearer the
+planned 50,000.
+
+Global placement aims at a density of 0.65. With the scan flops in, cells and taps take
+58% of the area that macros, halos and channel blockages leave free, so the target leaves
+room for the repair buffers of this and the later stages.
+
+The stages read the slow corner's Liberty of all three Vt flavours and the functional
+SDC, and stop if the SDC names an object that does not exist. Sign-off holds
+``scan_en`` at a constant in both modes. The flow lifts that case analysis and gives
+``scan_en`` an input delay with its setup paths cut, so that repair builds a buffer tree
+for it and the shift paths can later get hold repair.
+
+The scan stage rebuilds every ``DFFHQN`` as the ``SDFH`` of the same drive and Vt by
+odb, since ORFS's ``scan_replace`` crashes on ASAP7, and ties SE to ``scan_en``. The
+clock domain of each flop is read from the timer before the swap. After a global
+placement the flops of each domain are ordered as a serpentine over horizontal bands of
+about 5 um. The ``core_clk`` order is cut into chains 0 to 6 of equal length, and the
+``apb_clk`` flops form chain 7. No chain ends on a synchronizer's first stage (``stage1``
+of ``roia_sync_bit``, ``stage1_n`` of ``roia_reset_sync``), whose output would otherwise
+reach ``scan_out`` straight from a possibly metastable flop. The scan flops have only
+QN, so each chain inverts at every flop. The stitched scan outputs replace the RTL's
+tie-low cells.
+
+Checks
+~~~~~~
+
+``make test`` runs, with ``-j`` in parallel where it can:
+
+* ``signoff run signoff/roia.toml --only lock,design,bench``
+* the flow to placement
+* ``check-flow`` (``flow/check.tcl``) on the placed database: ``check_setup`` must be
+  silent, ``check_placement`` clean, every macro fixed, inside the core, on the
+  manufacturing grid and clear of the others, every supply pin on a net, and each supply
+  net in one piece
+* ``signoff run signoff/roia.toml --early`` on the placed database
+* ``check-floorplan`` (``scripts/check_floorplan.tcl``), which holds the placed database
+  to ``flow/settings.tcl`` and ``flow/outline.tcl``: utilization of the synthesized
+  cells and macros within a point of 53%, aspect ratio within 0.02 of 1.6, no pin on the
+  north edge and each pin on its own edge and layer, every SRAM in its planned
+  orientation and flush with its planned edge, a 2 um halo with no cell inside it, a soft
+  blockage in each pin channel, eight scan chains traced from ``scan_in`` to
+  ``scan_out`` through any buffers, each on its own clock and together holding every
+  scan flop, and the signal routing layers, in the settings and in the database,
+  within M1 to M7.
+
+CI (``.ci/run``) checks that the tools are present and runs ``make -k -j3 test``, so
+that one failing check does not hide the others.

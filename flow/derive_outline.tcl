@@ -1,0 +1,121 @@
+# Derive the core outline and the spine position from the synthesized netlist
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+read_lefs
+read_verilog $results/1_synth.v
+link_design roia
+
+# Areas by unit. Flat synthesis names only the registers, SRAMs and clock gates
+# after their unit, so every other cell joins the unit of the first register
+# whose input cone holds it.
+set block [ord::get_db_block]
+set west_units {u_loader u_box_queue u_stepper u_apb_regs}
+set band_units {u_interpolate.u_gather u_window_banks}
+set east_units {u_interpolate u_packer}
+proc unit_group {name} {
+  foreach side {band west east} {
+    foreach unit [set ::${side}_units] {
+      if {[string first "$unit." $name] == 0} {
+        return $side
+      }
+    }
+  }
+  return other
+}
+proc is_sink {master} {
+  expr {[$master isBlock] || [regexp {^(DFF|SDF|ICG)} [$master getName]]}
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+array set unit_of {}
+foreach inst [$block getInsts] {
+  if {![is_sink [$inst getMaster]]} {
+    continue
+  }
+  set side [unit_group [$inst getName]]
+  set unit_of([$inst getName]) $side
+  set pending [list $inst]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || [info exists unit_of([$driver getName])] || [is_sink [$driver getMaster]]} {
+        continue
+      }
+      set unit_of([$driver getName]) $side
+      lappend pending $driver
+    }
+  }
+}
+array set area {west 0.0 band 0.0 east 0.0 other 0.0 macro 0.0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set side macro
+  } elseif {[info exists unit_of([$inst getName])]} {
+    set side $unit_of([$inst getName])
+  } else {
+    set side other
+  }
+  set area($side) [expr {$area($side) + $cell_area}]
+}
+set cell_area [expr {$area(west) + $area(band) + $area(east) + $area(other)}]
+
+# Core from 53% utilization. The height is a multiple of 2.16 um, the common pitch
+# of the rows (0.27) and of the M4 tracks that the SRAM pins sit on (0.048), and the
+# width is the ideal one, so aspect and utilization share the rounding error.
+set core_area_needed [expr {($cell_area + $area(macro)) / $target_utilization}]
+set height_ideal [expr {sqrt($core_area_needed / $target_aspect)}]
+set height [expr {round($height_ideal / 2.16) * 2.16}]
+set width [expr {round(sqrt($core_area_needed * $target_aspect) / 0.108) * 0.108}]
+
+# spine west of centre, so that west and east logic get the same density
+set bank [[ord::get_db] findMaster fakeram7_256x32]
+set buffer [[ord::get_db] findMaster fakeram_256x64]
+set bank_width [ord::dbu_to_microns [$bank getWidth]]
+set bank_height [ord::dbu_to_microns [$bank getHeight]]
+set buffer_area [expr {2 * [ord::dbu_to_microns [$buffer getWidth]] * [ord::dbu_to_microns [$buffer getHeight]]}]
+set spine_width [expr {4 * $bank_width + 2 * $pin_channel}]
+set free_outside [expr {($width - $spine_width) * $height - $buffer_area}]
+set west_share [expr {($area(west) + $area(other)) / ($area(west) + $area(other) + $area(east))}]
+set spine_offset [expr {round($free_outside * $west_share / $height / 0.108) * 0.108}]
+set band_height [expr {$height - 2 * $bank_height}]
+set band_free [expr {$band_height * $spine_width + 4 * $pin_channel * $bank_height}]
+
+set x0 $core_margin
+set y0 $core_margin
+set x1 [expr {$x0 + $width}]
+set y1 [expr {$y0 + $height}]
+set report [open $reports/outline.txt w]
+puts $report [format "standard cells  %9.1f um2 (west %.1f, band %.1f, east %.1f, top %.1f)" \
+  $cell_area $area(west) $area(band) $area(east) $area(other)]
+puts $report [format "macros          %9.1f um2" $area(macro)]
+puts $report [format "core            %9.3f x %.3f um, %.1f um2" $width $height [expr {$width * $height}]]
+puts $report [format "utilization     %9.2f %%" [expr {100 * ($cell_area + $area(macro)) / ($width * $height)}]]
+puts $report [format "aspect          %9.3f" [expr {$width / $height}]]
+puts $report [format "west share      %9.1f %% of the logic outside the band" [expr {100 * $west_share}]]
+puts $report [format "spine           %9.3f um from the west core edge, %.3f um wide" $spine_offset $spine_width]
+puts $report [format "band            %9.3f um high, gather at %.0f %% of band and channels" \
+  $band_height [expr {100 * $area(band) / $band_free}]]
+close $report
+puts [exec cat $reports/outline.txt]
+
+set outline_file [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "$flow_dir/outline.tcl"}]
+set out [open $outline_file w]
+puts $out "# Generated by flow/derive_outline.tcl from the synthesized netlist; fixed at RTL freeze"
+puts $out [format "# cells %.1f um2, macros %.1f um2, west share %.3f" $cell_area $area(macro) $west_share]
+puts $out [format "set die_area {0 0 %.3f %.3f}" [expr {$x1 + $core_margin}] [expr {$y1 + $core_margin}]]
+puts $out [format "set core_area {%.3f %.3f %.3f %.3f}" $x0 $y0 $x1 $y1]
+puts $out [format "set spine_x %.3f" [expr {$x0 + $spine_offset}]]
+close $out

@@ -1,0 +1,20 @@
+# floorplan, placement and routing settings of the stages and the floorplan check
+
+# outline
+set target_utilization 0.53
+set target_aspect 1.6
+set core_margin 2.16
+
+# window bank spine and macro keep-out
+set pin_channel 14.04
+set macro_halo 2.0
+
+# pins and routing
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_routing_layer M4
+
+# placement
+set place_density 0.65
