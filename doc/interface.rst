@@ -6,7 +6,7 @@ It holds one window of 64x32 pixels of one channel group (four INT8 channels a p
 takes box descriptors against that window, and sends each box out as a crop of 49 bins,
 each bin the bilinear average of 2x2 samples. Crops leave in batches of eight.
 This document gives everything that can be seen at the ports and registers.
-It is the reference for the testbench and for the Python model in ``model/roia_model.py``.
+It is the reference for the testbench and for the Python reference model.
 
 Ports
 -----

@@ -3,7 +3,7 @@ Mindelo-ROIA plan
 
 Mindelo-ROIA is the ROI-align crop resampler of the detection NPU, hardened as one flat
 block (level and top module ``roia``) on ASAP7 at 1.0 GHz. The behaviour at the ports and
-registers is given in the interface specification (``doc/interface.rst``). This document
+registers is given in Mindelo-ROIA interface. This document
 gives the units, the pipeline, the memories, clocks and resets, and the floorplan.
 
 Units
@@ -130,3 +130,101 @@ Cycle G is the grant. Each line is one cycle, and a register at its end.
      - Round and saturate, bin register
    * - G+7
      - Batch buffer write
+
+The band between the bank rows came out 17.52 um high at the first synthesis (see
+Mindelo-ROIA implementation flow, section Floorplan), under the 20 um below which the
+corner registers were to move into the lanes. The placement is flat and has no fences,
+so the placer already puts the corner registers next to their lanes' logic; the gather
+fills about 16% of the band and channel area.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``fakeram7_256x32``
+     - 8
+     - 8.36 x 42.0
+     - Window banks
+   * - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - Batch buffers
+
+Both are single-port with one chip enable and one write enable, with every pin on the
+left edge on M4. They sit behind ``roia_sram_256x32`` and ``roia_sram_256x64``. Their
+Liberty is typical only, so timing derates them by 10% and every figure that rests on
+them (read path, macro power, IR drop) is an estimate. The kit's simulation model ORs a
+write into the old word, so we simulate with our own models, which write plainly and
+return X after a cycle without chip enable. Reads and writes never meet on one macro:
+a window is written only while no box of the previous window can still read, and a batch
+buffer drains only once every crop in it is complete.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Logic
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - everything but the register side of the APB interface
+   * - ``apb_clk``
+     - 10 ns
+     - 10 ns
+     - APB registers and their halves of the crossings
+
+The clocks are asynchronous. Three handshakes cross between them, each a four-phase
+request and acknowledge through two-flop synchronizers (``roia_sync_bit``): the
+configuration image (APB to core), the flush request (APB to core) and the status copy
+(core to APB). The image and the status copy are held in a register that does not change
+while its request is up, and the receiver captures it only while it sees the request and
+has not yet acknowledged.
+
+Each reset pin passes a two-flop synchronizer (``roia_reset_sync``) in each clock domain,
+four in all. The logic resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. A domain's own synchronized reset clears its registers; the other
+domain's clears only that domain's half of each handshake, so that a reset of one domain
+alone leaves no handshake half-way. Every clock gate is held open while its domain is in
+reset. The handshake outputs are cut by the synchronized reset register, so they close at
+a clock edge. The minimum reset length of 50 ns is five ``apb_clk`` cycles: up to three
+edges for a synchronizer to assert, one cycle of reset, and margin for the other domain.
+
+Power intent
+------------
+
+There is one supply. Clock gates (``roia_clock_gate``, an ``ICGx2_ASAP7_75t_L``) sit at
+unit level (loader, box queue, stepper, gather, bin average, packer write side, drain,
+APB registers, the core half of the crossings, each counter) and at lane level, and every
+gate is off in idle. Only the synchronizers and the reset synchronizers, 20 flops in all,
+run on the free clocks. Operand isolation forces each idle lane's weights to zero from
+its registered valid; its pixel registers are behind the lane's gate and hold still. The
+grant feeds only the first stage's enables, so the gating is not on the replay loop.
+
+Sizing
+------
+
+``LANE_CHANNELS`` stays at 4. The first synthesis gave 34,937 cells at 4 and 26,855 at 2
+(ten macros included), so 4 is nearer the planned 50,000 cells. The planned size is
+corrected to about 35,000 cells after synthesis and about 38,000 after placement; the
+function was neither padded nor cut. The derived figures at 4: 98 cycles a crop, a
+quarter-load interval of 392 cycles, and a grant-to-packer latency of 7 cycles.
+
+Timing
+------
+
+The block is flat, so sign-off's timing of the block is its flat timing; there are no
+hardened partitions to join. The usable period at SS and the port budgets are derived in
+Mindelo-ROIA timing constraints. The replay loop (request register, mask overlap,
+grant, replay select) is six cells deep and is not the limiting path; the lane stages and
+the feature input path are.

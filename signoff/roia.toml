@@ -70,3 +70,28 @@ output_ns = [0.0, 0.5]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# crossings between core_clk and apb_clk, and the asynchronous reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+reason = "asynchronous reset pins, each synchronized by two plain flops in both clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_config_cdc.request", "u_apb_regs.u_config_cdc.acknowledge",
+        "u_apb_regs.u_flush_cdc.request", "u_apb_regs.u_flush_cdc.acknowledge",
+        "u_apb_regs.u_status_cdc.request", "u_apb_regs.u_status_cdc.acknowledge"]
+reason = "four-phase request and acknowledge of the configuration, flush and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_config_cdc.hold", "u_apb_regs.u_status_cdc.hold"]
+reason = "held images, captured only while the synchronized request is high and the acknowledge not yet sent, and stable from before the request until the acknowledge returns"
+
+# scan is stitched in the layout and tested by the project's own shift simulation
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; functional mode holds scan_en at 0"
