@@ -252,8 +252,9 @@ module roia_packer (
         .room      (fifo_room)
     );
 
+    // The head entry has no reset, so crop_last is qualified to keep it known after reset.
     assign crop_data = head_entry[63:0];
-    assign crop_last = head_entry[64];
+    assign crop_last = head_entry[64] & crop_valid;
 
     // buffer release after word 255 is taken
     always @(posedge drain_clk) begin
