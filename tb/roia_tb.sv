@@ -119,6 +119,7 @@ module roia_tb;
     logic [67:0]  descs [0:MAX_BOXES-1];
     logic [63:0]  slots [0:MAX_BOXES*32-1];
     int           box_window [0:MAX_BOXES-1];
+    int           box_replays [0:MAX_BOXES-1];
     int           window_first_box [0:MAX_WINDOWS-1];
     int           window_box_count [0:MAX_WINDOWS-1];
     int           windows_loaded_total = 0;
@@ -147,6 +148,7 @@ module roia_tb;
     int          batches_total = 0;
     int          boxes_since_reset = 0;
     int          boxes_total = 0;
+    longint      replays_since_reset = 0;
     int          last_flags_since_reset = 0;
     int          windows_since_reset = 0;
     int          beats_in_window = 0;
@@ -165,6 +167,7 @@ module roia_tb;
 
     // back-pressure setting
     bit crop_ready_random = 1'b0;
+    bit crop_stall = 1'b0;
     int ready_run = 0;
 
     // APB master and register model
@@ -227,6 +230,51 @@ module roia_tb;
             $finish;
         endtask
 
+        // banks of the valid corners of one sample
+        static function int sample_banks(input int x, input int y, input int width, input int height);
+            int column;
+            int row;
+            int banks;
+            column = x >>> 8;
+            row = y >>> 8;
+            banks = 0;
+            for (int dy = 0; dy < 2; dy++) begin
+                for (int dx = 0; dx < 2; dx++) begin
+                    if (column + dx >= 0 && column + dx < width && row + dy >= 0 && row + dy < height) begin
+                        banks |= 1 << (((row + dy) & 1) * 4 + ((column + dx) & 3));
+                    end
+                end
+            end
+            return banks;
+        endfunction
+
+        // sample pairs of a box whose left and right samples need a common bank
+        static function int replay_pairs(input logic [63:0] geometry, input logic [63:0] desc);
+            int width;
+            int height;
+            int step_x;
+            int step_y;
+            int start_x;
+            int start_y;
+            int count;
+            width = int'(geometry[38:32]) < 64 ? int'(geometry[38:32]) : 64;
+            height = int'(geometry[53:48]) < 32 ? int'(geometry[53:48]) : 32;
+            step_x = desc[41:28] > desc[13:0] ? (int'(desc[41:28]) - int'(desc[13:0])) * 8 / 7 : 0;
+            step_y = desc[55:42] > desc[27:14] ? (int'(desc[55:42]) - int'(desc[27:14])) * 8 / 7 : 0;
+            start_x = 16 * int'(desc[13:0]) - 128 + step_x / 2 - 256 * int'(geometry[9:0]);
+            start_y = 16 * int'(desc[27:14]) - 128 + step_y / 2 - 256 * int'(geometry[25:16]);
+            count = 0;
+            for (int ky = 0; ky < 14; ky++) begin
+                for (int bx = 0; bx < 7; bx++) begin
+                    if ((sample_banks(start_x + 2 * bx * step_x, start_y + ky * step_y, width, height)
+                         & sample_banks(start_x + (2 * bx + 1) * step_x, start_y + ky * step_y, width, height)) != 0) begin
+                        count++;
+                    end
+                end
+            end
+            return count;
+        endfunction
+
         // case loading, appended after earlier cases
         static task load_case(input string name, output int window_base, output int box_base);
             int windows;
@@ -267,6 +315,7 @@ module roia_tb;
                     window_first_box[window_base + window] = box_base + b;
                 end
                 window_box_count[window_base + window]++;
+                box_replays[box_base + b] = replay_pairs(geom[window_base + window], descs[box_base + b][63:0]);
                 if (descs[box_base + b][64]) begin
                     window++;
                 end
@@ -315,6 +364,7 @@ module roia_tb;
             expected_boxes.delete();
             batches_since_reset = 0;
             boxes_since_reset = 0;
+            replays_since_reset = 0;
             last_flags_since_reset = 0;
             windows_since_reset = 0;
             beats_in_window = 0;
@@ -797,19 +847,28 @@ module roia_tb;
             if (status !== value) begin
                 fail($sformatf("STATUS at the end is %08h, expected %08h", status, value));
             end
+            check_counters("at the end", replays);
+        endtask
+
+        // counters of a block that has been idle for a while, against the events seen since the core reset
+        static task check_counters(input string where, output logic [31:0] replays);
+            logic [31:0] value;
             apb_read(ADDR_WINDOWS, value);
             if (value !== windows_since_reset) begin
-                fail($sformatf("WINDOWS reads %0d, %0d windows were accepted", value, windows_since_reset));
+                fail($sformatf("%s: WINDOWS reads %0d, %0d windows were accepted", where, value, windows_since_reset));
             end
             apb_read(ADDR_CROPS, value);
             if (value !== boxes_since_reset) begin
-                fail($sformatf("CROPS reads %0d, %0d boxes were accepted", value, boxes_since_reset));
+                fail($sformatf("%s: CROPS reads %0d, %0d boxes were accepted", where, value, boxes_since_reset));
             end
             apb_read(ADDR_BATCHES, value);
             if (value !== batches_since_reset) begin
-                fail($sformatf("BATCHES reads %0d, %0d batches were taken", value, batches_since_reset));
+                fail($sformatf("%s: BATCHES reads %0d, %0d batches were taken", where, value, batches_since_reset));
             end
             apb_read(ADDR_REPLAYS, replays);
+            if (replays !== 32'(replays_since_reset)) begin
+                fail($sformatf("%s: REPLAYS reads %0d, the accepted boxes have %0d conflicting pairs", where, replays, replays_since_reset));
+            end
         endtask
 
         static task finish_run();
@@ -976,7 +1035,21 @@ module roia_tb;
             for (int w = 0; w < int'(case_count[0]); w++) begin
                 plan_window(window_base + w);
             end
-            run_traffic();
+
+            // A long stall once the first batch drains lets the second batch close behind it, so
+            // the next box must wait for a free batch buffer.
+            fork
+                run_traffic();
+                begin
+                    for (int cycle = 0; cycle < 20000 && word_count == 0; cycle++) begin
+                        @(negedge core_clk);
+                    end
+                    if (word_count == 0) fail("no batch started draining");
+                    crop_stall = 1'b1;
+                    core_wait(3000);
+                    crop_stall = 1'b0;
+                end
+            join
             finish_run();
         endtask
 
@@ -1103,12 +1176,12 @@ module roia_tb;
                         2'd0: limit = windows_since_reset;
                         2'd1: limit = boxes_since_reset;
                         2'd2: limit = batches_since_reset;
-                        default: limit = -1;
+                        default: limit = int'(replays_since_reset);
                     endcase
                     if (value < last_counter[address[3:2]]) begin
                         fail($sformatf("counter at %03h went back from %0d to %0d", address, last_counter[address[3:2]], value));
                     end
-                    if (limit >= 0 && value > limit) begin
+                    if (value > limit) begin
                         fail($sformatf("counter at %03h reads %0d, only %0d events seen", address, value, limit));
                     end
                     last_counter[address[3:2]] = value;
@@ -1255,6 +1328,36 @@ module roia_tb;
             run_traffic();
             drain("flush merge");
             core_wait(2100);
+
+            // Queue status with no window: pairs of boxes, the second a swept gap after the first,
+            // then STATUS once the copies have settled. A status change without a counter event
+            // that arrives while the previous copy is still in its handshake must still be sent.
+            for (int round = 0; round < 4; round++) begin
+                for (int pair = 0; pair < 4; pair++) begin
+                    longint anchor;
+                    int gap;
+                    logic [31:0] expected;
+                    gap = 3 + 7 * (4 * round + pair);
+                    anchor = core_cycle + 2;
+                    plan_clear();
+                    plan_box(first + (10 + 8 * round + 2 * pair) % window_box_count[window_base], 1'b0, anchor);
+                    plan_box(first + (11 + 8 * round + 2 * pair) % window_box_count[window_base], pair == 3, anchor + gap);
+                    run_traffic();
+                    repeat (40) apb_step();
+                    read_status(status);
+                    expected = {24'd0, 4'(2 * pair + 2), 4'b0100};
+                    if (status !== expected) begin
+                        fail($sformatf("STATUS reads %08h with %0d boxes queued and no window (second box %0d cycles after the first), expected %08h",
+                                       status, 2 * pair + 2, gap, expected));
+                    end
+                end
+                plan_clear();
+                plan_window(window_base, 1'b0);
+                run_traffic();
+                drain("queue status");
+                core_wait(2100);
+                check_counters($sformatf("queue status round %0d", round), value);
+            end
 
             // read-only counters keep their values when written
             foreach (read_only[i]) begin
@@ -1416,6 +1519,28 @@ module roia_tb;
             end
             crop_ready_random = 1'b0;
             finish_run();
+
+            // The end of a register reset sends a copy even to an idle core, so the counters
+            // read their values again without any core event. The access from the first cycle
+            // completes before a copy can have crossed, so it still reads the reset copy.
+            apb_lock();
+            apb_step();
+            drive_apb_rst_n = 1'b0;
+            model_reset();
+            repeat (5) apb_step();
+            drive_apb_rst_n = 1'b1;
+            apb_first_access = 1'b1;
+            apb_read_raw(ADDR_WINDOWS, value, ok);
+            if (!ok) fail("first access after apb_rst_n did not complete");
+            if (value !== 32'd0) fail($sformatf("WINDOWS reads %0d in the first access after apb_rst_n, expected the reset copy 0", value));
+            apb_unlock();
+            wait_config(ok);
+            repeat (40) apb_step();
+            read_status(value);
+            if (value !== {30'd0, windows_since_reset > last_flags_since_reset, 1'b0}) begin
+                fail($sformatf("STATUS reads %08h after a register reset with the core idle", value));
+            end
+            check_counters("after a register reset with the core idle", value);
         endtask
 
         // both resets: from random traffic, then swept across a configuration write and a flush
@@ -1646,6 +1771,7 @@ module roia_tb;
             if (desc_valid && desc_ready) begin
                 expected_boxes.push_back(desc_box);
                 boxes_since_reset++;
+                replays_since_reset += box_replays[desc_box];
                 boxes_total++;
                 if (desc_last) begin
                     last_flags_since_reset++;
@@ -1666,7 +1792,9 @@ module roia_tb;
 
     // crop_ready back-pressure
     always @(posedge core_clk) begin
-        if (!crop_ready_random) begin
+        if (crop_stall) begin
+            drive_crop_ready <= 1'b0;
+        end else if (!crop_ready_random) begin
             drive_crop_ready <= 1'b1;
         end else begin
             if (ready_run <= 0) begin
