@@ -1728,7 +1728,8 @@ module roia_tb;
             end
             hold_pending = 1'b0;
             desc_ready_seen = 1'b0;
-        end else begin
+        end else if (core_resets >= 0) begin
+            // nothing is judged before the first reset has acted, since flops start at random
             // desc_ready rises once the core has left reset
             if (core_rst_n && core_high_edges <= 6 && desc_ready) begin
                 desc_ready_seen = 1'b1;
