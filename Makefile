@@ -19,6 +19,11 @@ platform_dir := $(FLOW_HOME)/platforms/asap7
 orfs_work := $(abspath $(BUILD)/orfs)
 orfs_results := $(orfs_work)/results/asap7/roia/base
 
+lef_files := $(platform_dir)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(platform_dir)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(platform_dir)/lef/fakeram7_256x32.lef $(platform_dir)/lef/fakeram_256x64.lef
+gds_files := $(foreach vt,L R SL,$(platform_dir)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 rtl := $(shell /usr/bin/python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 tcl_common := flow/setup.tcl flow/settings.tcl
 
@@ -34,9 +39,9 @@ run = mkdir -p $(logs) $(reports); SECONDS=0; \
   { $(3); } > $(logs)/$(2).log 2>&1 || { tail -n 40 $(logs)/$(2).log; echo "$(1) failed, log $(logs)/$(2).log"; exit 1; }; \
   echo "$(1): $$SECONDS s" | tee -a $(reports)/runtimes.txt
 
-.PHONY: all synth floorplan pdn scan place outline synth-trial check-flow check-floorplan \
-  signoff-bench signoff-early test clean FORCE
-all: place
+.PHONY: all synth floorplan pdn scan place cts route eco final outline synth-trial check-flow \
+  check-floorplan signoff signoff-bench signoff-early test clean FORCE
+all: final
 
 # A stage's stamp holds the hash of its inputs and settings, and is rewritten only
 # when that changes, so a stage reruns for new content and not for new dates.
@@ -52,6 +57,10 @@ $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/outline.tcl $(tcl_common) 
 $(eval $(call stamp,pdn,flow/pdn.tcl $(tcl_common) $(FUNC_SDC) $(results)/2_floorplan.odb,$(FLOW_HOME) $(THREADS)))
 $(eval $(call stamp,scan,flow/scan.tcl $(tcl_common) $(FUNC_SDC) $(results)/3_pdn.odb,$(FLOW_HOME) $(THREADS)))
 $(eval $(call stamp,place,flow/place.tcl $(tcl_common) $(FUNC_SDC) $(results)/4_scan.odb,$(FLOW_HOME) $(THREADS)))
+$(eval $(call stamp,cts,flow/cts.tcl $(tcl_common) $(FUNC_SDC) $(results)/5_place.odb,$(FLOW_HOME) $(THREADS)))
+$(eval $(call stamp,route,flow/route.tcl $(tcl_common) $(FUNC_SDC) $(results)/6_cts.odb,$(FLOW_HOME) $(THREADS)))
+$(eval $(call stamp,eco,flow/eco.tcl $(tcl_common) $(FUNC_SDC) $(results)/6_route.odb $(results)/6_route.spef,$(FLOW_HOME) $(THREADS)))
+$(eval $(call stamp,final,flow/final.tcl $(tcl_common) $(FUNC_SDC) $(results)/7_eco.odb,$(FLOW_HOME) $(THREADS) $(gds_files)))
 
 # synthesis in ORFS; the SDC is copied along, its period comes from design.json
 synth: $(results)/1_synth.v
@@ -89,6 +98,33 @@ place: $(results)/5_place.odb
 $(results)/5_place.odb: $(stamps)/place
 	@$(call run,place,5_place,$(openroad) flow/place.tcl)
 
+cts: $(results)/6_cts.odb
+$(results)/6_cts.odb: $(stamps)/cts
+	@$(call run,cts,6_cts,$(openroad) flow/cts.tcl)
+
+# The routed database comes with its extracted parasitics for the ECO.
+route: $(results)/6_route.odb
+$(results)/6_route.spef: $(results)/6_route.odb
+$(results)/6_route.odb: $(stamps)/route
+	@$(call run,route,6_route,$(openroad) flow/route.tcl)
+
+eco: $(results)/7_eco.odb
+$(results)/7_eco.odb: $(stamps)/eco
+	@$(call run,eco,7_eco,$(openroad) flow/eco.tcl)
+
+# Final database, DEF and netlist, then the GDS. KLayout finds the LEFs of its
+# technology file relative to the DEF, so the file is written next to it.
+# The SRAMs have no layout, so their cells stay empty.
+final: $(results)/final.gds
+$(results)/final.odb: $(results)/final.gds
+$(results)/final.gds: $(stamps)/final
+	@$(call run,final,final,$(openroad) flow/final.tcl)
+	/usr/bin/python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(platform_dir)/KLayout/asap7.lyt \
+	  --output $(results)/final.lyt --reference-dir $(results) --lef-files $(lef_files)
+	@$(call run,gds,final_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=roia \
+	  -rd in_def=$(results)/final.def -rd in_files='$(gds_files)' -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(results)/final.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py)
+
 # checks
 check-flow: $(results)/5_place.odb
 	@$(call run,check-flow,check_flow,ODB=$(results)/5_place.odb $(openroad) flow/check.tcl)
@@ -96,6 +132,9 @@ check-flow: $(results)/5_place.odb
 check-floorplan: $(results)/5_place.odb
 	@$(call run,check-floorplan,check_floorplan,ODB=$(results)/5_place.odb SYNTH=$(results)/1_synth.v \
 	  $(openroad) scripts/check_floorplan.tcl)
+
+signoff: $(results)/final.gds
+	signoff run signoff/roia.toml
 
 signoff-bench:
 	signoff run signoff/roia.toml --only lock,design,bench

@@ -18,3 +18,14 @@ set min_clock_routing_layer M4
 
 # placement
 set place_density 0.65
+
+# clock tree
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+set sram_clock_lead 150
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

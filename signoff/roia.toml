@@ -1,10 +1,13 @@
 include = "signoff/roia.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/final.odb"
-gds = "build/flow/results/final.gds"
+synth = "$build/results/1_synth.v"
+odb = "$build/results/final.odb"
+gds = "$build/results/final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
