@@ -40,7 +40,8 @@ run = mkdir -p $(logs) $(reports); SECONDS=0; \
   echo "$(1): $$SECONDS s" | tee -a $(reports)/runtimes.txt
 
 .PHONY: all synth floorplan pdn scan place cts route eco final outline synth-trial check-flow \
-  check-floorplan signoff signoff-bench signoff-early test clean FORCE
+  check-floorplan check-cells scan-sim model-test four-state picture own-checks views \
+  signoff signoff-bench signoff-early test clean FORCE
 all: final
 
 # A stage's stamp holds the hash of its inputs and settings, and is rewritten only
@@ -125,6 +126,12 @@ $(results)/final.gds: $(stamps)/final
 	  -rd in_def=$(results)/final.def -rd in_files='$(gds_files)' -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$(results)/final.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py)
 
+# hand-off views, one corner a session
+views := $(BUILD)/views
+views: $(views)/roia_SS.lib $(views)/roia_TT.lib $(views)/roia_FF.lib
+$(views)/roia_%.lib: $(results)/final.gds flow/views.tcl
+	@$(call run,views-$*,views_$*,VIEWS=$(views) PVT=$* $(openroad) flow/views.tcl)
+
 # checks
 check-flow: $(results)/5_place.odb
 	@$(call run,check-flow,check_flow,ODB=$(results)/5_place.odb $(openroad) flow/check.tcl)
@@ -133,16 +140,43 @@ check-floorplan: $(results)/5_place.odb
 	@$(call run,check-floorplan,check_floorplan,ODB=$(results)/5_place.odb SYNTH=$(results)/1_synth.v \
 	  $(openroad) scripts/check_floorplan.tcl)
 
-signoff: $(results)/final.gds
-	signoff run signoff/roia.toml
+signoff: $(results)/final.gds own-checks
+	signoff run signoff/roia.toml -D build=$(BUILD)
 
 signoff-bench:
-	signoff run signoff/roia.toml --only lock,design,bench
+	signoff run signoff/roia.toml --only lock,design,bench,coverage,mutants
 
 signoff-early: $(results)/5_place.odb
 	signoff run signoff/roia.toml --early $(results)/5_place.odb
 
-test: signoff-bench check-flow signoff-early check-floorplan
+check-cells: $(results)/5_place.odb
+	@$(call run,check-cells,check_cells,ODB=$(results)/5_place.odb $(openroad) scripts/check_cells.tcl)
+
+scan-sim: $(results)/5_place.odb
+	@$(call run,scan-sim,scan_sim,NETLIST=$(results)/5_place.v CHAINS=$(results)/4_scan_chains.txt \
+	  FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh)
+
+model-test:
+	@$(call run,model-test,model_test,/usr/bin/python3 model/test_model.py)
+
+four-state:
+	@$(call run,four-state,four_state,bash scripts/four_state.sh)
+
+picture: $(results)/final.gds
+	ODB=$(results)/final.odb BOXES=$(BUILD)/boxes.txt $(openroad) scripts/layout_boxes.tcl
+	BOXES=$(BUILD)/boxes.txt PNG=runs/roia_routed.png klayout -zz -r scripts/layout_picture.py
+
+# The project's own checks on the final layout, beside the sign-off run.
+own-checks: $(results)/final.gds four-state model-test
+	@$(call run,final-cells,final_cells,ODB=$(results)/final.odb $(openroad) scripts/check_cells.tcl)
+	@$(call run,final-scan-sim,final_scan_sim,NETLIST=$(results)/final.v CHAINS=$(results)/4_scan_chains.txt \
+	  FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh)
+	@$(call run,power-ratio,power_ratio,NETLIST=$(results)/final.v ODB=$(results)/final.odb \
+	  SPEF=$(results)/final.spef scripts/power_ratio.sh)
+	@$(call run,final-floorplan,final_floorplan,ODB=$(results)/final.odb SYNTH=$(results)/1_synth.v \
+	  $(openroad) scripts/check_floorplan.tcl)
+
+test: signoff-bench check-flow signoff-early check-floorplan check-cells scan-sim model-test four-state
 
 clean:
 	rm -rf $(BUILD)
