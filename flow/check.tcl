@@ -6,7 +6,8 @@ read_constraints
 set block [ord::get_db_block]
 set failures {}
 
-# every endpoint constrained
+# every endpoint constrained, with scan_en held as sign-off holds it (the flow cuts its paths)
+set_case_analysis 0 [get_ports scan_en]
 utl::redirectStringBegin
 check_setup -verbose
 set setup_log [utl::redirectStringEnd]
