@@ -228,3 +228,11 @@ hardened partitions to join. The usable period at SS and the port budgets are de
 Mindelo-ROIA timing constraints. The replay loop (request register, mask overlap,
 grant, replay select) is six cells deep and is not the limiting path; the lane stages and
 the feature input path are.
+
+RTL freeze
+----------
+
+The RTL is frozen at the layout that signed off. The outline is fixed at a die of
+165.564 x 105.84 um and a core of 161.244 x 101.52 um (52.6% utilization of the first
+synthesis, aspect 1.588). From here on every RTL change names its reason: a report, a
+review finding or a failing test.

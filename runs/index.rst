@@ -45,9 +45,48 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
      - not routed
      - 9,049 placed cells
 
+   * - `clock tree`_
+     - f79fd44
+     - clock tree
+     - +25.8
+     - 0
+     - +9.0 (FF)
+     -
+     -
+     - 9,188
+   * - `signed-off run`_, global route
+     - f79fd44
+     - global route
+     - +13.7
+     - 0
+     - +10.0 (FF)
+     - 0
+     -
+     - 9,191
+   * - `signed-off run`_, after ECO, flow's timing
+     - f79fd44
+     - final
+     - +14.4
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 9,195
+   * - `signed-off run`_, sign-off timing
+     - 41cb651
+     - sign-off
+     - +14.4
+     - 0
+     - +8.2 (SS), +8.6 (FF)
+     - 0
+     - 0 (DRC deck)
+     - 4,888.6 cells
+
 .. _sizing: sizing.rst
+.. _clock tree: clock_tree.rst
+.. _signed-off run: signoff.rst
 .. _first placement: first_placement.rst
 
-``roia_placed.png`` is drawn by ``scripts/layout_picture.py`` (KLayout) from the instance
-boxes that ``scripts/layout_boxes.tcl`` writes (``make picture``). Macros are dark grey,
+``roia_placed.png`` and ``roia_routed.png`` are drawn by ``scripts/layout_picture.py`` (KLayout) from the instance
+boxes that ``scripts/layout_boxes.tcl`` writes (``make picture`` draws the routed one). Macros are dark grey,
 registers are coloured by unit and all other cells are light blue.
