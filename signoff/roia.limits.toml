@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 50,000 cells, with room for synthesis settings
-cells = 100000
+# planned 35,000 cells at synthesis (LANE_CHANNELS 4), with room for synthesis settings
+cells = 70000
 
 [limits]
 ir_drop_pct = 2
@@ -76,3 +76,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_crop_cycles"
 max = 98
+
+# outline fixed at RTL freeze: die 165.564 x 105.840 um, 53% utilization at first synthesis
+[[goal]]
+figure = "die_area_um2"
+min = 17523.0
+max = 17523.3
