@@ -375,8 +375,22 @@ the boxes in the queue (0 to 8).
 
 The counters are 32 bits and wrap. The status bits and counters are copies that the
 core sends to the register side whenever one of them changes, and at the end of either
-reset. A copy takes about six ``apb_clk`` cycles to arrive, so a read shows values that
-are at most a few hundred nanoseconds old. The copies read as zero after ``apb_rst_n``
+reset. The core takes a copy at the ``core_clk`` edge that follows a change, and the copy
+is in place from the third rising edge of ``apb_clk`` after the edge at which it was taken. A
+change that comes while a copy is still crossing goes with the next copy, which is taken
+once the handshake of the earlier one is over. A read returns the copy that was in place
+when its setup phase began. Counted in rising edges of ``apb_clk`` after the ``core_clk``
+edge at which a counter or status bit changes, the new value is in place:
+
+- from the third edge when no copy is crossing, or the fourth when the first ``apb_clk``
+  edge comes one ``core_clk`` cycle or less after the change;
+- from the ninth edge at the latest. The ninth is reached when the change comes at the
+  very edge at which a copy is taken, so that this copy just misses it.
+
+A read whose setup phase begins before the third edge therefore returns the old value, and
+one whose setup phase begins after the ninth returns the new one. With ``apb_clk`` at
+100 MHz, a read that starts less than 20 ns after a change never shows it, and one that
+starts more than 90 ns after it always does. The copies read as zero after ``apb_rst_n``
 until the first copy arrives.
 
 Two accesses never meet inside the block: APB is the only writer of the registers.

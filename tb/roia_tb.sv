@@ -28,6 +28,12 @@ module roia_tb;
     localparam logic [31:0] WIN_ORIGIN_MASK = 32'h03FF_03FF;
     localparam logic [31:0] WIN_SIZE_MASK = 32'h003F_007F;
 
+    // Arrival of a status copy in apb_clk rising edges after the core_clk edge of the change: the
+    // earliest (crossing idle, no apb_clk edge within one core_clk cycle of the change) and the
+    // latest (the change just misses a copy)
+    localparam int COPY_EDGES_IDLE = 3;
+    localparam int COPY_EDGES_MISSED = 9;
+
     // run settings
     string test_name = "";
     real core_period = 1.0;
@@ -1226,6 +1232,135 @@ module roia_tb;
             finish_run();
         endtask
 
+        // status copy latency
+
+        // The k-th apb_clk rising edge after time t. An edge at t itself samples the old value,
+        // so it does not count.
+        static function realtime apb_edge_after(input realtime t, input int k);
+            realtime rising;
+            rising = apb_edge_time;
+            while (rising > t + TIME_TOLERANCE) begin
+                rising -= apb_period;
+            end
+            while (rising <= t + TIME_TOLERANCE) begin
+                rising += apb_period;
+            end
+            return rising + (k - 1) * apb_period;
+        endfunction
+
+        // Step until the transfer edge of a descriptor driven now, or lead cycles later, is followed by
+        // an apb_clk edge within one core_clk cycle (close) or only after two cycles or more. An apb_clk
+        // edge that meets a core_clk edge is avoided, because the simulator's order of the two decides
+        // between arrivals that are both correct.
+        static task place_change(input bit close, input int lead, output bit placed_close);
+            realtime transfer;
+            realtime gap;
+            core_step();
+            for (int cycle = 0; cycle < 100; cycle++) begin
+                transfer = $realtime - core_drive / 2.0 + core_period * (1 + lead);
+                gap = apb_edge_after(transfer, 1) - transfer;
+                placed_close = gap < core_period - 2 * TIME_TOLERANCE;
+                if (gap > 2 * TIME_TOLERANCE && (close ? placed_close : gap > 2.0 * core_period)) begin
+                    return;
+                end
+                core_step();
+            end
+            if (close) begin
+                fail("bench: no core_clk edge with the next apb_clk edge within one cycle");
+            end else begin
+                fail("bench: no core_clk edge with the next apb_clk edge two cycles away");
+            end
+        endtask
+
+        // one descriptor straight onto the port, taken at the next core_clk edge
+        static task send_box_now(input int box, input bit last, output realtime taken);
+            drive_desc_valid = 1'b1;
+            drive_desc_data = descs[box][63:0];
+            drive_desc_last = last;
+            desc_box = box;
+            @(negedge core_clk);
+            if (!desc_ready) begin
+                fail($sformatf("bench: desc_ready low for box %0d of a copy latency trial", box));
+            end
+            taken = $realtime + core_period / 2.0;
+            core_step();
+            drive_desc_valid = 1'b0;
+            drive_desc_last = 1'b0;
+        endtask
+
+        // One box, or two in successive cycles, with no window, then a STATUS read whose setup phase
+        // starts after the given apb_clk edge following the last box. The second box of a pair changes
+        // QUEUE_COUNT at the edge where the copy of the first is taken.
+        static task copy_trial(input int box, input bit pair, input bit close, input bit last, input int edges,
+                               inout int queued);
+            realtime change;
+            realtime target;
+            logic [31:0] status;
+            logic [31:0] expected;
+            string what;
+            bit placed_close;
+            int count;
+            bit ok;
+            place_change(close, int'(pair), placed_close);
+            if (pair) begin
+                send_box_now(box, 1'b0, change);
+                box++;
+            end
+            send_box_now(box, last, change);
+
+            // the read, from the cycle after the chosen edge
+            target = apb_edge_after(change, edges);
+            apb_lock();
+            while (apb_edge_time < target - TIME_TOLERANCE) begin
+                apb_step();
+            end
+            if (apb_edge_time > target + TIME_TOLERANCE) begin
+                fail($sformatf("bench: STATUS read for apb_clk edge %0d after the change started late", edges));
+            end
+            apb_read_raw(ADDR_STATUS, status, ok);
+            apb_unlock();
+
+            if (pair) begin
+                count = queued + int'(edges >= COPY_EDGES_IDLE) + int'(edges >= COPY_EDGES_MISSED);
+                what = "the second of two boxes in successive cycles";
+            end else if (placed_close) begin
+                count = queued + int'(edges >= COPY_EDGES_IDLE + 1);
+                what = "a box with an apb_clk edge within one cycle";
+            end else begin
+                count = queued + int'(edges >= COPY_EDGES_IDLE);
+                what = "a box";
+            end
+            expected = {24'd0, 4'(count), 1'b0, count != 0, 2'b00};
+            if (!ok || status !== expected) begin
+                fail($sformatf("STATUS reads %08h in a read that starts after apb_clk edge %0d following %s (QUEUE_COUNT %0d to %0d), expected %08h",
+                               status, edges, what, queued, queued + 1 + int'(pair), expected));
+            end
+            queued += 1 + int'(pair);
+            repeat (40) apb_step();
+        endtask
+
+        // Eight boxes in six trials, each read on one side of a bound, then the window that takes them
+        static task test_copy_latency(input int window_base);
+            int first;
+            int queued;
+            logic [31:0] value;
+            first = window_first_box[window_base];
+            queued = 0;
+            repeat (40) apb_step();
+            copy_trial(first + 2, 1'b0, 1'b0, 1'b0, COPY_EDGES_IDLE - 1, queued);
+            copy_trial(first + 3, 1'b0, 1'b0, 1'b0, COPY_EDGES_IDLE, queued);
+            copy_trial(first + 4, 1'b0, 1'b1, 1'b0, COPY_EDGES_IDLE, queued);
+            copy_trial(first + 5, 1'b0, 1'b1, 1'b0, COPY_EDGES_IDLE + 1, queued);
+            copy_trial(first + 6, 1'b1, 1'b0, 1'b0, COPY_EDGES_MISSED - 1, queued);
+            copy_trial(first + 8, 1'b1, 1'b0, 1'b1, COPY_EDGES_MISSED, queued);
+            plan_clear();
+            plan_window(window_base, 1'b0);
+            run_traffic();
+            drain("copy latency");
+            core_wait(2100);
+            check_counters("copy latency", value);
+        endtask
+
         static task test_apb();
             int window_base;
             int box_base;
@@ -1358,6 +1493,9 @@ module roia_tb;
                 core_wait(2100);
                 check_counters($sformatf("queue status round %0d", round), value);
             end
+
+            // status copy latency at both bounds
+            test_copy_latency(window_base);
 
             // read-only counters keep their values when written
             foreach (read_only[i]) begin
