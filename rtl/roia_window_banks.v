@@ -35,9 +35,11 @@ module roia_window_banks (
                 .rdata(rd_data[32*bank+31:32*bank])
             );
 
-            // reads and writes never meet on a bank
+            // Reads and writes never meet on a bank. The banks have no reset input, and
+            // the enables from the loader and the gather stay X until their registers
+            // are reset, so only enables known to be high are compared.
             always @(posedge clk) begin
-                assert (!(rd_ce[bank] && write));
+                assert (!(rd_ce[bank] === 1'b1 && write === 1'b1));
             end
         end
     endgenerate

@@ -9,7 +9,7 @@ models="${1:-tb/models}"
 out="build/tb/four_state"
 pass_line="FOUR STATE PASS"
 
-for tool in iverilog vvp python3; do
+for tool in iverilog vvp python3 timeout; do
     if ! command -v "$tool" > /dev/null; then
         echo "four_state: $tool not found" >&2
         exit 1
@@ -46,6 +46,14 @@ status=$?
 cat "$out/run.log"
 if [ "$status" -ne 0 ]; then
     echo "four_state: simulation ended with status $status" >&2
+    exit 1
+fi
+
+# Icarus prints a failed assertion, $error and $fatal as ERROR: or FATAL: lines.
+reports="$(grep -cE '^(ERROR|FATAL):' "$out/run.log")"
+if [ "$reports" -ne 0 ]; then
+    echo "four_state: $reports assertion or error reports in the simulation log, first:" >&2
+    grep -m 1 -A 1 -E '^(ERROR|FATAL):' "$out/run.log" >&2
     exit 1
 fi
 if ! grep -q "^$pass_line" "$out/run.log"; then
