@@ -40,7 +40,8 @@ run = mkdir -p $(logs) $(reports); SECONDS=0; \
   echo "$(1): $$SECONDS s" | tee -a $(reports)/runtimes.txt
 
 .PHONY: all synth floorplan pdn scan place cts route eco final outline synth-trial check-flow \
-  check-floorplan check-cells scan-sim model-test four-state picture own-checks views \
+  check-floorplan check-cells scan-sim model-test four-state rtl-checks picture own-checks views \
+  release pin-report clock-report \
   signoff signoff-bench signoff-early test clean FORCE
 all: final
 
@@ -126,11 +127,29 @@ $(results)/final.gds: $(stamps)/final
 	  -rd in_def=$(results)/final.def -rd in_files='$(gds_files)' -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$(results)/final.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py)
 
-# hand-off views, one corner a session
+# Hand-off views: the Liberty model of each corner and the SDC of each mode, each in a
+# session of its own. The TT session also writes the LEF, netlist, GDS and SPEF.
 views := $(BUILD)/views
-views: $(views)/roia_SS.lib $(views)/roia_TT.lib $(views)/roia_FF.lib
-$(views)/roia_%.lib: $(results)/final.gds flow/views.tcl
+view_corners := SS TT FF
+SHIFT_SDC ?= constraints/roia_shift.sdc
+.PHONY: check-views
+views: $(foreach pvt,$(view_corners),$(views)/roia_$(pvt).lib) $(views)/roia_func.sdc $(views)/roia_shift.sdc
+$(views)/roia_%.lib: $(results)/final.gds flow/views.tcl $(FUNC_SDC)
 	@$(call run,views-$*,views_$*,VIEWS=$(views) PVT=$* $(openroad) flow/views.tcl)
+$(views)/roia.lef $(views)/roia.v $(views)/roia.gds: $(views)/roia_TT.lib
+$(views)/roia_func.sdc: $(results)/final.gds flow/views.tcl $(FUNC_SDC)
+	@$(call run,views-func,views_func,VIEWS=$(views) MODE=func MODE_SDC=$(FUNC_SDC) $(openroad) flow/views.tcl)
+$(views)/roia_shift.sdc: $(results)/final.gds flow/views.tcl $(SHIFT_SDC)
+	@$(call run,views-shift,views_shift,VIEWS=$(views) MODE=shift MODE_SDC=$(SHIFT_SDC) $(openroad) flow/views.tcl)
+
+# The Liberty views against the LEF's pins and the port budgets, in OpenSTA. TT and FF
+# are compared with the SS figures, so SS runs first.
+check-views: $(foreach pvt,$(view_corners),$(views)/roia_$(pvt).lib) $(views)/roia.lef
+	@mkdir -p $(logs) $(reports)
+	@status=0; for pvt in $(view_corners); do \
+	  VIEWS=$(views) PVT=$$pvt CONFIG=signoff/roia.toml REPORTS=$(reports) \
+	    sta -no_init -no_splash -exit scripts/check_views.tcl 2>&1 | tee $(logs)/check_views_$$pvt.log || status=1; \
+	done; exit $$status
 
 # checks
 check-flow: $(results)/5_place.odb
@@ -140,8 +159,14 @@ check-floorplan: $(results)/5_place.odb
 	@$(call run,check-floorplan,check_floorplan,ODB=$(results)/5_place.odb SYNTH=$(results)/1_synth.v \
 	  $(openroad) scripts/check_floorplan.tcl)
 
-signoff: $(results)/final.gds own-checks
-	signoff run signoff/roia.toml -D build=$(BUILD)
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff: $(results)/final.gds own-checks views
+	signoff run signoff/roia.toml -D build=$(BUILD) $(SIGNOFF_ARGS)
+
+# The release bars, on a build that has passed make signoff, in a folder of their own.
+release: $(results)/final.gds views
+	signoff run signoff/roia.toml -D build=$(BUILD) --release --out $(BUILD)/release
 
 signoff-bench:
 	signoff run signoff/roia.toml --only lock,design,bench,coverage,mutants
@@ -167,7 +192,22 @@ picture: $(results)/final.gds
 	BOXES=$(BUILD)/boxes.txt PNG=runs/roia_routed.png klayout -zz -r scripts/layout_picture.py
 
 # The project's own checks on the final layout, beside the sign-off run.
-own-checks: $(results)/final.gds four-state model-test
+rtl-checks:
+	@$(call run,rtl-checks,rtl_checks,bash tb/rtl_checks.sh $(BUILD)/rtl_checks)
+
+# integration figures of the final layout
+pin-report: $(results)/final.gds
+	@$(call run,pin-report,pin_report,ODB=$(results)/final.odb $(openroad) scripts/pin_report.tcl)
+	@grep -E '^(OUTLINE|PIN|PORT|SUPPLY|LAYER|GRID) ' $(logs)/pin_report.log
+
+clock-report: $(results)/final.gds
+	@for corner in SS TT FF; do \
+	  $(call run,clock-report-$$corner,clock_report_$$corner,ODB=$(results)/final.odb SPEF=$(results)/final.spef \
+	    CORNER=$$corner $(openroad) scripts/clock_report.tcl); \
+	  grep -E '^(CLOCK|PORTS|SCAN_EN) ' $(logs)/clock_report_$$corner.log; \
+	done
+
+own-checks: $(results)/final.gds four-state model-test rtl-checks check-views
 	@$(call run,final-cells,final_cells,ODB=$(results)/final.odb $(openroad) scripts/check_cells.tcl)
 	@$(call run,final-scan-sim,final_scan_sim,NETLIST=$(results)/final.v CHAINS=$(results)/4_scan_chains.txt \
 	  FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh)
@@ -176,7 +216,8 @@ own-checks: $(results)/final.gds four-state model-test
 	@$(call run,final-floorplan,final_floorplan,ODB=$(results)/final.odb SYNTH=$(results)/1_synth.v \
 	  $(openroad) scripts/check_floorplan.tcl)
 
-test: signoff-bench check-flow signoff-early check-floorplan check-cells scan-sim model-test four-state
+test: signoff-bench check-flow signoff-early check-floorplan check-cells scan-sim model-test four-state \
+  rtl-checks
 
 clean:
 	rm -rf $(BUILD)

@@ -10,7 +10,8 @@ Units
 -----
 
 Data flows west to east: the loader and box queue at the west edge, the window banks in
-the middle, the gather and the two lanes east of them, and the packer at the east edge.
+the middle, the gather and the two lanes east of them (lane 1 north, lane 0 south), and
+the packer at the east edge.
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +137,17 @@ Mindelo-ROIA implementation flow, section Floorplan), under the 20 um below whic
 corner registers were to move into the lanes. The placement is flat and has no fences,
 so the placer already puts the corner registers next to their lanes' logic; the gather
 fills about 16% of the band and channel area.
+
+Lane 1 stands in the north half of the east side and lane 0 in the south half, with the
+bin average between them. The lanes are mirror images in their connections: each takes
+its corners from all eight banks through the gather's read unit and writes into the bin
+average, and both batch buffers are written from the bin register. The two mirror
+placements therefore have the same wire length, and we keep the one that the flat global
+placer chose rather than fence the lanes. In the signed-off layout the registers of
+lane 1 centre at y = 77.0 um and those of lane 0 at y = 30.8 um (core height 101.52 um),
+and each lane's read unit in the gather sits on the same side as its lane. The floorplan
+check holds this order, so a later placement that swaps the lanes fails it and must be
+reviewed.
 
 Memories
 --------

@@ -338,7 +338,9 @@ def test_case_files():
         return
 
     expected_names = sorted(os.listdir(fresh))
-    present_names = sorted(os.listdir(CASES_DIR))
+    # Folders beside the case files hold other tests' inputs.
+    present_names = sorted(name for name in os.listdir(CASES_DIR)
+                           if os.path.isfile(os.path.join(CASES_DIR, name)))
     results.check("case file set", expected_names == present_names,
                   "missing %s, stale %s" % (sorted(set(expected_names) - set(present_names)),
                                             sorted(set(present_names) - set(expected_names))))

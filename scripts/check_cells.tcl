@@ -91,7 +91,28 @@ foreach name [lrange [lsort $ungated] 0 39] {
   puts "  $name"
 }
 
+# Only the synchronizers and the reset synchronizers may run on the free clocks. The
+# share bar alone would pass a whole register bank moved off its gate.
+set free_clock_parents {*.u_request_sync *.u_acknowledge_sync u_core_reset u_apb_reset u_apb_reset_in_core u_core_reset_in_apb}
+set stray {}
+foreach name $ungated {
+  set parent [join [lrange [split $name .] 0 end-1] .]
+  set synchronizer 0
+  foreach pattern $free_clock_parents {
+    if {[string match $pattern $parent]} {
+      set synchronizer 1
+    }
+  }
+  if {!$synchronizer} {
+    dict lappend stray [lindex [split $name .] 0] $name
+  }
+}
+
 set failed 0
+dict for {unit names} $stray {
+  puts "FAIL $unit has [llength $names] flops on a free clock, first [lindex [lsort $names] 0]"
+  set failed 1
+}
 if {$slvt_pct > $slvt_limit} {
   puts [format "FAIL slvt_pct %.2f over %.0f" $slvt_pct $slvt_limit]
   set failed 1
@@ -103,4 +124,4 @@ if {$gated_pct < $gated_floor} {
 if {$failed} {
   exit 1
 }
-puts "PASS slvt_pct and gated_flops_pct"
+puts "PASS slvt_pct, gated_flops_pct and free-clock flops"

@@ -225,6 +225,30 @@ if {$chained != $scan_flops} {
   fail "$chained of $scan_flops scan flops on a chain"
 }
 
+# lanes: lane 1 in the north half, lane 0 in the south half
+set core_middle [expr {([um [$core yMin]] + [um [$core yMax]]) / 2}]
+foreach lane {0 1} {
+  set count 0
+  set sum 0.0
+  foreach inst [$block getInsts] {
+    if {[string match "u_interpolate.u_lane${lane}.*" [$inst getName]]} {
+      set box [$inst getBBox]
+      set sum [expr {$sum + ([um [$box yMin]] + [um [$box yMax]]) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    fail "no cells of lane $lane"
+    set lane_y($lane) $core_middle
+  } else {
+    set lane_y($lane) [expr {$sum / $count}]
+  }
+}
+if {$lane_y(1) <= $core_middle || $lane_y(0) >= $core_middle} {
+  fail [format "lane 1 centres at y = %.1f um and lane 0 at %.1f um, planned north and south of %.1f um" \
+    $lane_y(1) $lane_y(0) $core_middle]
+}
+
 # signal layers
 set tech [$db getTech]
 set top_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
@@ -235,7 +259,54 @@ if {[$block getMaxRoutingLayer] > $top_level} {
   fail "the database routes signals up to level [$block getMaxRoutingLayer]"
 }
 
-puts [format "utilization %.2f %%, aspect %.3f, %d scan flops on %d chains" $utilization $aspect $scan_flops $chains]
+# signal wires and vias above the top routing layer, M8 and M9 being the grid's
+set decoder [odb::dbWireDecoder]
+set path_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_POINT $odb::dbWireDecoder_RECT]
+set routed_nets 0
+set high_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set layers {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    incr routed_nets
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_TECH_VIA} {
+        lappend layers [[$decoder getTechVia] getTopLayer]
+      } elseif {$op == $odb::dbWireDecoder_VIA} {
+        lappend layers [[$decoder getVia] getTopLayer]
+      } elseif {$op in $path_ops} {
+        lappend layers [$decoder getLayer]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechVia] ne "NULL"} {
+        lappend layers [[$box getTechVia] getTopLayer]
+      } elseif {[$box getBlockVia] ne "NULL"} {
+        lappend layers [[$box getBlockVia] getTopLayer]
+      } else {
+        lappend layers [$box getTechLayer]
+      }
+    }
+  }
+  foreach layer [lsort -unique $layers] {
+    if {[$layer getRoutingLevel] > $top_level} {
+      dict lappend high_nets [$layer getName] [$net getName]
+    }
+  }
+}
+dict for {layer names} $high_nets {
+  fail "$layer carries signal wires of [llength $names] nets, first [lindex $names 0]"
+}
+
+puts [format "utilization %.2f %%, aspect %.3f, %d scan flops on %d chains, %d routed signal nets" \
+  $utilization $aspect $scan_flops $chains $routed_nets]
 if {[llength $failures] > 0} {
   puts [join $failures \n]
   error "floorplan check failed: [llength $failures] problems"

@@ -104,3 +104,118 @@ reason = "scan flops and chains are added after synthesis; functional mode holds
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "byte-address bits 1:0 are ignored and the reserved register bits ignore writes, as the interface specification says"
+
+# faults of the own checks
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/cases/faults/cut_scan_chain.py $build/results/final.v $build/results/4_scan_chains.txt"
+command = "NETLIST=$build/results/final.v CHAINS=$build/results/4_scan_chains.txt FLOW_HOME=$FLOW_HOME scripts/scan_shift.sh"
+says = "SCAN FAIL chain 3"
+needs = ["$build/results/final.v"]
+
+[[fault]]
+name = "pin_on_north_edge"
+build = "ODB=$build/results/5_place.odb openroad -no_init -exit tests/cases/faults/pin_on_north.tcl"
+command = "ODB=$build/results/5_place.odb SYNTH=$build/results/1_synth.v env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 RESULTS=$build/results REPORTS=$build/reports SDC=constraints/roia_func.sdc THREADS=1 openroad -no_init -exit scripts/check_floorplan.tcl"
+says = "pin crop_valid on the north edge"
+needs = ["$build/results/5_place.odb", "$build/results/1_synth.v"]
+
+[[fault]]
+name = "macro_turned"
+build = "ODB=$build/results/final.odb openroad -no_init -exit tests/cases/faults/turn_macro.tcl"
+command = "ODB=$build/results/final.odb SYNTH=$build/results/1_synth.v env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 RESULTS=$build/results REPORTS=$build/reports SDC=constraints/roia_func.sdc THREADS=1 openroad -no_init -exit scripts/check_floorplan.tcl"
+says = "is R0, planned MY"
+needs = ["$build/results/final.odb", "$build/results/1_synth.v"]
+
+[[fault]]
+name = "signal_route_on_m8"
+build = "ODB=$build/results/final.odb openroad -no_init -exit tests/cases/faults/route_on_m8.tcl"
+command = "ODB=$build/results/final.odb SYNTH=$build/results/1_synth.v env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 RESULTS=$build/results REPORTS=$build/reports SDC=constraints/roia_func.sdc THREADS=1 openroad -no_init -exit scripts/check_floorplan.tcl"
+says = "M8 carries signal wires"
+needs = ["$build/results/final.odb", "$build/results/1_synth.v"]
+
+[[fault]]
+name = "ungated_register_bank"
+build = "ODB=$build/results/final.odb openroad -no_init -exit tests/cases/faults/ungate_bank.tcl"
+command = "ODB=$build/results/final.odb env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 RESULTS=$build/results REPORTS=$build/reports SDC=constraints/roia_func.sdc THREADS=1 openroad -no_init -exit scripts/check_cells.tcl"
+says = "u_box_queue has 65 flops on a free clock"
+needs = ["$build/results/final.odb"]
+
+[[fault]]
+name = "slvt_over_limit"
+build = "ODB=$build/results/5_place.odb openroad -no_init -exit tests/cases/faults/slvt_swap.tcl"
+command = "ODB=$build/results/5_place.odb env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 RESULTS=$build/results REPORTS=$build/reports SDC=constraints/roia_func.sdc THREADS=1 openroad -no_init -exit scripts/check_cells.tcl"
+says = "FAIL slvt_pct"
+needs = ["$build/results/5_place.odb"]
+
+[[fault]]
+patch = "tests/cases/faults/busy_idle_run.patch"
+command = "NETLIST=$build/results/final.v ODB=$build/results/final.odb SPEF=$build/results/final.spef THREADS=1 scripts/power_ratio.sh"
+says = "POWER FAIL idle: window of"
+needs = ["$build/results/final.v", "$build/results/final.odb", "$build/results/final.spef"]
+
+[[fault]]
+patch = "tests/cases/faults/unreset_desc_ready.patch"
+command = "bash scripts/four_state.sh"
+says = "with X or Z on a control output"
+
+[[fault]]
+patch = "tests/cases/faults/x_assertion.patch"
+command = "bash scripts/four_state.sh"
+says = "assertion or error reports in the simulation log"
+
+[[fault]]
+patch = "tests/cases/faults/unconstrained_endpoint.patch"
+command = "ODB=$build/results/5_place.odb env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 RESULTS=$build/results REPORTS=$build/reports SDC=constraints/roia_func.sdc THREADS=1 openroad -no_init -exit flow/check.tcl"
+says = "There is 1 unconstrained endpoint"
+needs = ["$build/results/5_place.odb"]
+
+[[fault]]
+patch = "tests/cases/faults/unmatched_constraint.patch"
+command = "ODB=$build/results/5_place.odb env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 RESULTS=$build/results REPORTS=$build/reports SDC=constraints/roia_func.sdc THREADS=1 openroad -no_init -exit flow/check.tcl"
+says = "names objects that do not exist"
+needs = ["$build/results/5_place.odb"]
+
+[[fault]]
+name = "floating_supply_pin"
+build = "ODB=$build/results/5_place.odb openroad -no_init -exit tests/cases/faults/float_supply_pin.tcl"
+command = "ODB=$build/results/5_place.odb env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 RESULTS=$build/results REPORTS=$build/reports SDC=constraints/roia_func.sdc THREADS=1 openroad -no_init -exit flow/check.tcl"
+says = "supply pins on no net"
+needs = ["$build/results/5_place.odb"]
+
+[[fault]]
+patch = "tests/cases/faults/broken_model.patch"
+command = "/usr/bin/python3 model/test_model.py"
+says = "FAIL workload slots match the files"
+
+# bench faults
+[[fault]]
+name = "latency_stage"
+patch = "tests/cases/faults/latency_stage.patch"
+command = "bash tb/rtl_checks.sh"
+says = "grant-to-write latency"
+
+# committed hand-off views
+[[rebuilt]]
+committed = "views/roia.lef"
+built = "$build/views/roia.lef"
+
+[[rebuilt]]
+committed = "views/roia_*.lib"
+built = "$build/views/roia_*.lib"
+
+# faults of the floorplan's lane order and of the view check
+[[fault]]
+name = "lanes_swapped"
+build = "ODB=$build/results/5_place.odb openroad -no_init -exit tests/cases/faults/swap_lanes.tcl"
+command = "ODB=$build/results/5_place.odb SYNTH=$build/results/1_synth.v env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 RESULTS=$build/results REPORTS=$build/reports SDC=constraints/roia_func.sdc THREADS=1 openroad -no_init -exit scripts/check_floorplan.tcl"
+says = "planned north and south"
+needs = ["$build/results/5_place.odb", "$build/results/1_synth.v"]
+
+[[fault]]
+name = "view_port_missing"
+build = "python3 tests/cases/faults/drop_view_port.py $build/views/roia_SS.lib"
+command = "VIEWS=$build/views PVT=SS CONFIG=signoff/roia.toml REPORTS=$build/reports sta -no_init -no_splash -exit scripts/check_views.tcl"
+says = "port crop_valid missing"
+needs = ["$build/views/roia_SS.lib", "$build/views/roia.lef"]
