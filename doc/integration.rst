@@ -6,18 +6,19 @@ detection NPU. It is one flat ASAP7 block at 1.0 GHz with ten SRAM macros. The N
 places two instances, one per detection cluster, from the hand-off views that ``make views``
 writes (GDS, abstract LEF, netlist, SPEF, SDC, and Liberty at SS, TT and FF).
 
-The figures here come from the signed-off layout of build flow2 (``make BUILD=build/flow2
-final``, RTL of commit 7188666, flow of commit f79fd44) and from a whole sign-off run on it
-(``signoff run signoff/roia.toml -D build=build/flow2``, SIGNOFF PASS with 29 checks
-passed). Each table names the script or check that made its figures, and the last section
-says how to make them again on the release build. Figures that rest on the SRAMs'
+The figures here belong to the release 1.0 layout, built by ``make signoff`` from a clean
+checkout of commit 8011aa8 and signed off there (SIGNOFF PASS). They were first measured on
+an earlier build of the same RTL and flow (build flow2), whose final DEF and netlist are
+byte-identical to the release build's, and ``make pin-report``, ``make clock-report`` and
+the power ratio script gave the same figures on the release build. Each table names the
+script or check that made its figures, and the last section says how to make them again. Figures that rest on the SRAMs'
 typical-only models are marked as estimates.
 
 Outline and orientation
 -----------------------
 
 ``scripts/pin_report.tcl`` read the outline, the pins and the supply pins in this and the
-next three sections from the final database of build flow2.
+next three sections from the final database.
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +223,8 @@ outline, and the top's M8 straps join them by V8 outside the block. The pins end
 inside the outline at the north and the south, so a strap that stops at the outline does
 not reach them. A trial top with two instances and a stock ``pdngen`` grid on M8 and M9
 aligned to the pins (not kept) ended its straps about 2 um before the pin ends and left the
-pins unconnected (PSM-0039), both with the abstract LEF of build flow2 and with its M9
-obstruction removed. The top must therefore draw the joins itself and show with
+pins unconnected (PSM-0039), both with an earlier abstract LEF that obstructed M9 and with
+that obstruction removed. The top must therefore draw the joins itself and show with
 ``check_power_grid`` that both nets reach both instances.
 
 The static supply drop inside the block is 1.194% (7.52 mV at 0.63 V) on VDD and 1.093%
@@ -239,7 +240,7 @@ Clocks
 ``core_clk`` (1.0 GHz) and ``apb_clk`` (100 MHz) are asynchronous to each other. The block
 holds the whole tree of each, from its clock pin. The insertion delay below counts from the block's clock
 pin to each register clock pin. ``scripts/clock_report.tcl`` measured it on ``final.odb``
-with ``final.spef`` of build flow2, in one OpenROAD session per corner, as sign-off does. A
+with ``final.spef``, in one OpenROAD session per corner, as sign-off does. A
 session reads the corner's Liberty of all three Vt flavours (the SRAMs' typical view at every
 corner) and the functional SDC with the tree marked as built, so that the clocks are
 propagated and each clock pin is driven by ``BUFx2_ASAP7_75t_R``. Each pin's latency is taken
@@ -492,8 +493,8 @@ inverted output, so a chain of odd length delivers its input inverted.
      - 249
      - yes
 
-The lengths are those of the scan stage of build flow2, and ``scripts/scan_shift.sh`` shifted
-all eight chains of its ``final.v`` (record of the signed-off run). In the shift mode each
+The lengths are those of the scan stage, and ``scripts/scan_shift.sh`` shifted all eight
+chains of ``final.v`` in the closure run. In the shift mode each
 scan pin has a budget of 4,000 ps in and out against its chain's clock. Sign-off timed the
 mode at setup +779 ps and hold +8.2 ps at SS.
 
@@ -513,8 +514,8 @@ section Registers.
 Power
 -----
 
-Standard-cell power at SS with extracted parasitics, from ``scripts/power_ratio.sh`` on
-build flow2 (run record Power of the signed-off layout):
+Standard-cell power at SS with extracted parasitics, from ``scripts/power_ratio.sh`` in the
+closure run (run record Power of the signed-off layout):
 
 .. list-table::
    :header-rows: 1

@@ -81,11 +81,35 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
      - 0
      - 0 (DRC deck)
      - 4,888.6 cells
+   * - `closure run`_, ``make signoff`` from a clean checkout
+     - 8011aa8
+     - sign-off
+     - +14.4
+     - 0
+     - +8.2 (SS), +8.6 (FF)
+     - 0
+     - 0 (DRC deck)
+     - 4,888.6 cells
+   * - `release run`_, ``signoff run --release``
+     - 8011aa8
+     - sign-off
+     - +14.4
+     - 0
+     - +8.2 (SS), +8.6 (FF)
+     - 0
+     - 0 (DRC deck)
+     - 4,888.6 cells
 
 .. _sizing: sizing.rst
 .. _clock tree: clock_tree.rst
 .. _signed-off run: signoff.rst
 .. _first placement: first_placement.rst
+.. _closure run: closure.rst
+.. _release run: release.rst
+
+``power.rst`` records the standard-cell power of the idle, quarter-load and full-load runs and
+the SRAM estimate, and ``worst_paths.rst`` the worst setup and hold paths of the signed-off
+layout, with what limits each.
 
 ``roia_placed.png`` and ``roia_routed.png`` are drawn by ``scripts/layout_picture.py`` (KLayout) from the instance
 boxes that ``scripts/layout_boxes.tcl`` writes (``make picture`` draws the routed one). Macros are dark grey,

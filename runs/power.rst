@@ -100,6 +100,13 @@ SRAM power does not fall in idle. The script's sessions show it, with the SRAM L
 per-macro figures, idle would be 79.9% and quarter load 85.6% of full load (estimates). The
 targets count standard cells only, as the specification defines them.
 
+Release build
+-------------
+
+The closure run of commit 8011aa8 (``make signoff`` from an empty build folder, whose final
+DEF and netlist equal those of build flow2) ran the same script through ``make own-checks``
+and printed the same five figures and ``POWER PASS``.
+
 Not checked
 -----------
 
@@ -108,4 +115,3 @@ Not checked
   specification's, not measured.
 - Power at TT and FF, in scan shift, and at ``LANE_CHANNELS`` 2.
 - Dynamic supply drop. Sign-off's drop is static at the full-load power.
-- The release build. These figures belong to the layout of build flow2.

@@ -8,15 +8,26 @@ batches of eight on a 64-bit stream. It is one flat block, top module `roia`, on
 
 ![Routed block: SRAMs dark grey, registers coloured by unit, other cells light blue](runs/roia_routed.png)
 
-**Status: signed off.** `signoff run signoff/roia.toml` gave SIGNOFF PASS on the layout
-built from commit 41cb651 (RTL of commit 7188666), and every project check below passed on
-that layout. Figures that rest on the SRAMs' typical-only models (SRAM timing, power and
-IR drop) are estimates. The RTL is frozen (see below).
+## Release 1.0
+
+**Release 1.0 is the layout built from commit 8011aa8.** `make signoff` from a clean
+checkout of that commit, with an empty build folder, rebuilt the block from synthesis to
+GDS, ran the project's own checks and wrote the hand-off views, and the whole sign-off run
+gave **SIGNOFF PASS** (31 passed, with the die-area goal, the 16 faults, the committed
+views and the record judged). The release bars (`make release`, `signoff run --release`)
+gave **SIGNOFF PASS** on the same build. Both are recorded in `runs/closure.rst` and
+`runs/release.rst`, and `runs/signoff.csv` holds the closure run's figures. Later commits
+change only records and documents. The RTL is frozen at commit 7188666; the only RTL edit
+since is an assertion in `roia_window_banks`, which synthesis ignores, and the synthesized
+netlist is byte-identical to the frozen one. Nothing is on a pending list.
+
+Figures that rest on the SRAMs' typical-only models (SRAM timing, power and IR drop) are
+estimates.
 
 ## Targets
 
-Figures at SS (0.63 V, 100 C) with 5% OCV, from the signed-off run (`runs/signoff.rst`),
-unless the run column says otherwise.
+Figures at SS (0.63 V, 100 C) with 5% OCV, from the closure run of commit 8011aa8
+(`runs/closure.rst`), unless the run column says otherwise.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
@@ -26,54 +37,79 @@ unless the run column says otherwise.
 | Scan shift mode | 100 MHz | setup +779 ps, hold +8.2 ps | sign-off `slack` | met |
 | Port budgets | 500 ps feature, 450 ps descriptor, 400 ps crop, 4 ns APB | in the SDC, no violation | sign-off `sdc`, `slack` | met |
 | Uncertainty | 30 ps setup, 8 ps hold | in the SDC | sign-off `sdc` | met |
+| Die area | 17,523.0 to 17,523.3 um2 | 17,523.3 um2 (165.564 x 105.84 um) | sign-off `goals` | met |
+| Cells | at most 1.5 times the 70,000 planned | 32,135 logic cells (34,308 after synthesis) | sign-off `size` | met |
 | Throughput | 98 cycles a crop | 98 | bench `test=workload` | met |
-| Grant to packer write | at most 10 cycles | 7 by design; RTL assertion from the lane 1 corner registers | every bench run | met, see open items |
+| Grant to packer write | at most 10 cycles, exactly 7 at `LANE_CHANNELS` 4 | 7 for every bin of every run | `tb/rtl_checks.sh`, all eleven runs | met |
 | Conflict check, grant and replay | one cycle | RTL assertion: a replayed lane issues in the next cycle | every bench run | met |
 | SLVT share | at most 28% of cells | 13.09% | `scripts/check_cells.tcl` | met |
-| Flops behind clock gates | at least 90% | 99.48% (20 synchronizer flops free) | `scripts/check_cells.tcl` | met |
+| Flops behind clock gates | at least 90%, and none ungated outside the synchronizers | 99.48% (20 synchronizer flops free) | `scripts/check_cells.tcl` | met |
 | Idle standard-cell power | at most 15% of full load | 10.49% (1.19 of 11.36 mW) | `scripts/power_ratio.sh`, `test=idle` | met, estimate |
 | Quarter-load standard-cell power | at most 40% of full load | 35.57% (4.04 of 11.36 mW) | `scripts/power_ratio.sh`, `test=quarter` | met, estimate |
-| Static IR drop | 2% per rail | 1.19% | sign-off `ir` | met, estimate |
-| Outline | 1.6:1, 53% at first synthesis | 1.588, 52.6% (core 161.244 x 101.52 um) | `scripts/check_floorplan.tcl` | met |
+| Static IR drop | 2% per rail | 1.19% VDD, 1.09% VSS | sign-off `ir` | met, estimate |
+| Outline | 1.6:1, 53% at first synthesis | 1.588, 52.27% (core 161.244 x 101.52 um) | `scripts/check_floorplan.tcl` | met |
 | Pins | west feature and descriptor, east crop, south APB, clocks, resets, scan; none north | as required | `scripts/check_floorplan.tcl` | met |
-| Routing layers | signals M1 to M7, M8 and M9 power | as required | sign-off `routing`, `scripts/check_floorplan.tcl` | met |
+| Routing layers | signals M1 to M7, M8 and M9 power | no signal wire above M7 | sign-off `routing`, `scripts/check_floorplan.tcl` | met |
 | Scan | full scan, chains 0 to 6 `core_clk`, 7 `apb_clk` | 3,871 flops on 8 chains, every chain flushed | `scripts/scan_shift.sh` | met |
+| Mutants | 85% of 30, 70% of 20 in control logic | 93% (28), 95% (19) | sign-off `mutants` | met |
+| Own checks seen to fail | every own check and CI condition | 16 faults, each caught with its own message | sign-off `faults` | met |
 
-The three power figures for the hand-off (standard cells, SS, extracted parasitics): full
-load 11.36 mW, quarter load 4.04 mW, idle 1.19 mW. With the SRAMs, sign-off's full-load
-figure is 51.1 mW, 39.7 mW of it in the SRAMs (estimate).
+The three power figures for the hand-off (standard cells, SS, extracted parasitics, from
+`scripts/power_ratio.sh` in the closure run): full load 11.36 mW (`test=workload`), quarter
+load 4.04 mW (`test=quarter`) and idle 1.19 mW (`test=idle`). Sign-off's full-load figure
+with the SRAMs is 51.1 mW, 39.7 mW of it in the SRAMs (estimate). The SRAM clocks run free
+while the block is idle, so SRAM power does not fall with the load (`runs/power.rst`).
 
-## RTL freeze
+## Hand-off views
 
-The RTL is frozen at commit 7188666. The outline is fixed: die 165.564 x 105.84 um, core
-161.244 x 101.52 um from (2.16, 2.16), in `flow/outline.tcl`. Any later RTL change names
-its reason: a report, a review finding or a failing test.
+`make views` writes each view into `build/flow/views/` from the final database: the GDS
+(`roia.gds`), the abstract LEF (`roia.lef`), the final netlist (`roia.v`), the SPEF of each
+corner (`roia_SS.spef`, `roia_TT.spef`, `roia_FF.spef`, equal because the kit has one set of
+RC rules), the SDC of each mode (`roia_func.sdc`, `roia_shift.sdc`, standalone with resolved
+values) and the Liberty model at SS, TT and FF (`roia_SS.lib` and so on), each corner in
+an OpenROAD session of its own and written without the clock ports' driving cell. The LEF
+and the three Liberty files are committed in `views/`, and sign-off's `rebuilt` check
+compares them with the ones just built. `make check-views` reads each Liberty in OpenSTA
+and checks its ports and its clock-to-output and setup figures against the port budgets.
+`doc/integration.rst` is the integration note for the NPU top.
 
 ## Open items
 
-- The latency assertion in `roia_interpolate` starts at the lane 1 corner registers (G+3);
-  the three cycles from the grant to those registers are plain registers in
-  `roia_gather_read` with no stall path, checked by reading the RTL, not by an assertion.
-- Four mutants of the default draw survive (14, 15, 18, 95). The bench's analysis finds
-  that none changes behaviour at the ports within the specification's bounds; they are
-  listed in `tb/README.rst`.
-- The window banks' assertion that reads and writes never meet reports X inputs before
-  reset in the four-state Icarus run; it fails nothing there.
-- The hand-off views (`make views`) were written from the signed-off layout; no view is
-  committed and the views are not compared by sign-off.
+- The block's M9 supply pins end 2.151 um inside the outline at the north and south edges.
+  A stock top-level grid on M8 and M9 ended its straps short of them in a trial top, so the
+  top must draw the joins itself and check them (`doc/integration.rst`, section Supply).
+- The abstract LEF obstructs M1 to M8, not only M1 to M7, because the block's own supply
+  straps are on M8. The Liberty models have only the late clock-to-output arc of each
+  output and no OCV derates, and list VDD and VSS as plain pins.
+- The grant-to-write latency check and the idle clock-gate check run in `tb/rtl_checks.sh`,
+  bound into the RTL, and not inside sign-off's bench runs: sign-off's design rule keeps the
+  bench at the ports, because the same bench runs on netlists. `make test` and
+  `make own-checks` run them.
+- Three mutants of the default draw survive (14, 18, 95). Mutant 14 is caught by the idle
+  clock-gate check of `tb/rtl_checks.sh` but shows at no port; 18 and 95 show under no input
+  within the specification. The arguments are in `tb/README.rst`.
+- The window banks' assertion compares only enables known to be high, since that module has
+  no reset input; an X on a bank enable after reset is left to the four-state run.
+- The power-ratio fault (an idle run that never idles) is caught by the script's idle-window
+  guard, not by the 15% bar.
+- The worst setup path is the lane 1 operand-isolation enable, which drives 60 gates
+  (`runs/worst_paths.rst`); duplicating its register would give margin but was not needed.
+- `LANE_CHANNELS` = 2 was run only in unit-level scratch benches, not by the top bench.
 
 ## Using it
 
 The project needs the machine's EDA tools: OpenROAD-flow-scripts (`$FLOW_HOME`) with its
-ASAP7 platform, OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, Python 3, and the
-`signoff` command, which is the project's sign-off.
+ASAP7 platform, OpenROAD and OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog,
+KLayout, Python 3, and the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: `signoff run --only lock,design,bench,coverage,mutants`, the model self-test, the four-state reset run, the flow to placement with its checks, the scan shift simulation and cell checks on the placed block, and `signoff run --early` on the placed database |
+| `make test` | The CI test: `signoff run --only lock,design,bench,coverage,mutants`, the RTL checks, the model self-test, the four-state reset run, the flow to placement with its checks, the scan shift simulation and cell checks on the placed block, and `signoff run --early` on the placed database |
 | `make` | Synthesis to the final database and GDS |
-| `make signoff` | The project's checks on the final layout, then the whole sign-off run |
-| `make views` | GDS, abstract LEF, netlist, SPEF, SDC, and Liberty at SS, TT and FF, each corner in its own session |
+| `make views` | The hand-off views above |
+| `make signoff` | The project's own checks and the views on the final layout, then the whole sign-off run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make release` | The release bars of sign-off on a build that has passed `make signoff` |
+| `make pin-report`, `make clock-report` | Pins, outline and supply pins; clock insertion and skew at SS, TT and FF |
 
 Build output goes to `build/` (or `BUILD=`), which is never committed. `THREADS` (default
 8) is part of every stage's inputs, so results repeat at a fixed thread count.
@@ -84,6 +120,7 @@ Build output goes to `build/` (or `BUILD=`), which is never committed. `THREADS`
 - `doc/plan.rst`: Mindelo-ROIA plan, units, pipeline, memories, clocks, power intent, sizing
 - `doc/constraints.rst`: timing constraints and budgets
 - `doc/flow.rst`: floorplan and flow
+- `doc/integration.rst`: integration notes for the NPU top
 - `doc/design_review.rst`: review of the plan
-- `tb/README.rst`: the testbench runs
+- `tb/README.rst`: the testbench runs, the RTL checks and the mutants
 - `runs/`: run records
