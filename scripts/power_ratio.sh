@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Idle and quarter-load standard-cell power against full load at SS; settings NETLIST, ODB, SPEF, FLOW_HOME, THREADS
+# Idle and quarter-load standard-cell power against full load at SS; settings NETLIST, ODB, SPEF, FLOW_HOME, THREADS, ACTIVITY
 set -euo pipefail
 
 fail() {
@@ -35,15 +35,38 @@ quarter_limit=40
 period_ns=1.0
 quarter_cycles=392
 
+# With ACTIVITY, each run's events.log and activity.vcd come from ACTIVITY/RUN
+# instead of a simulation, for example to time power again after an ECO.
+activity="${ACTIVITY:-}"
+[ -z "$activity" ] || activity="$(absolute "$activity")"
+inputs="${activity:-$out}"
+
 # inputs
-for tool in yosys verilator openroad timeout awk; do
+for tool in openroad timeout awk; do
     command -v "$tool" > /dev/null || fail "setup: $tool not found"
 done
-[ -s "$netlist" ] || fail "setup: netlist $netlist missing or empty"
+if [ -z "$activity" ]; then
+    for tool in yosys verilator; do
+        command -v "$tool" > /dev/null || fail "setup: $tool not found"
+    done
+    [ -s "$netlist" ] || fail "setup: netlist $netlist missing or empty"
+    for file in tb/roia_tb.sv scripts/power_probe.sv "${models[@]}"; do
+        [ -s "$file" ] || fail "setup: $file missing"
+    done
+else
+    # The outputs below are cleared first, so they must not hold the inputs.
+    [ ! -d "$out" ] || [ "$(cd "$activity" 2> /dev/null && pwd -P)" != "$(cd "$out" && pwd -P)" ] \
+        || fail "setup: ACTIVITY is the output directory $out"
+    for run in "${runs[@]}"; do
+        for file in events.log activity.vcd; do
+            [ -s "$activity/$run/$file" ] || fail "setup: $activity/$run/$file missing or empty"
+        done
+    done
+fi
 [ -s "$odb" ] || fail "setup: database $odb missing or empty"
 [ -z "$spef" ] || [ -s "$spef" ] || fail "setup: parasitics $spef missing or empty"
 [ -d "$platform_dir/lib/NLDM" ] || fail "setup: Liberty directory $platform_dir/lib/NLDM missing"
-for file in tb/roia_tb.sv scripts/power_probe.sv scripts/power_report.tcl "$sdc" "${models[@]}"; do
+for file in scripts/power_report.tcl "$sdc"; do
     [ -s "$file" ] || fail "setup: $file missing"
 done
 [[ "$threads" =~ ^[1-9][0-9]*$ ]] || fail "setup: THREADS '$threads' is not a count"
@@ -55,38 +78,44 @@ else
     mark=""
     parasitics="$spef"
 fi
-echo "netlist    $netlist"
+if [ -z "$activity" ]; then
+    echo "netlist    $netlist"
+else
+    echo "activity   $activity, no simulation"
+fi
 echo "database   $odb"
 echo "parasitics $parasitics"
 rm -rf "$out/sim" "${runs[@]/#/$out/}"
 mkdir -p "$out/sim"
 
-# cell models
-SECONDS=0
-if ! yosys -q -l "$out/sim/cells.log" -p "tcl scripts/scan_cells.tcl $platform_dir/lib/NLDM $out/sim/cells.v" > /dev/null 2>&1; then
-    tail -n 20 "$out/sim/cells.log"
-    fail "setup: cell models not written"
-fi
-echo "cell models: $(grep -c '^module' "$out/sim/cells.v") modules, $SECONDS s"
+if [ -z "$activity" ]; then
+    # cell models
+    SECONDS=0
+    if ! yosys -q -l "$out/sim/cells.log" -p "tcl scripts/scan_cells.tcl $platform_dir/lib/NLDM $out/sim/cells.v" > /dev/null 2>&1; then
+        tail -n 20 "$out/sim/cells.log"
+        fail "setup: cell models not written"
+    fi
+    echo "cell models: $(grep -c '^module' "$out/sim/cells.v") modules, $SECONDS s"
 
-# Bench and probe are two tops. The cells come from libraries, so that only the used
-# ones are built. Cell pins are traced by name, and most instances start with '_'.
-SECONDS=0
-library=()
-for file in "$out/sim/cells.v" "${models[@]}"; do
-    library+=(-v "$file")
-done
-status=0
-timeout 1800 verilator --binary --timing --timescale 1ns/1ps --trace --trace-underscore \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-TIMESCALEMOD -Wno-UNOPTFLAT -Wno-ZERODLY \
-    -j "$threads" --Mdir "$out/sim/obj" -o roia_power \
-    tb/roia_tb.sv scripts/power_probe.sv "$netlist" "${library[@]}" > "$out/sim/build.log" 2>&1 || status=$?
-if [ "$status" -ne 0 ]; then
-    tail -n 20 "$out/sim/build.log"
-    [ "$status" -ne 124 ] || fail "setup: Verilator build timed out"
-    fail "setup: Verilator build failed, log $out/sim/build.log"
+    # Bench and probe are two tops. The cells come from libraries, so that only the used
+    # ones are built. Cell pins are traced by name, and most instances start with '_'.
+    SECONDS=0
+    library=()
+    for file in "$out/sim/cells.v" "${models[@]}"; do
+        library+=(-v "$file")
+    done
+    status=0
+    timeout 1800 verilator --binary --timing --timescale 1ns/1ps --trace --trace-underscore \
+        -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-TIMESCALEMOD -Wno-UNOPTFLAT -Wno-ZERODLY \
+        -j "$threads" --Mdir "$out/sim/obj" -o roia_power \
+        tb/roia_tb.sv scripts/power_probe.sv "$netlist" "${library[@]}" > "$out/sim/build.log" 2>&1 || status=$?
+    if [ "$status" -ne 0 ]; then
+        tail -n 20 "$out/sim/build.log"
+        [ "$status" -ne 124 ] || fail "setup: Verilator build timed out"
+        fail "setup: Verilator build failed, log $out/sim/build.log"
+    fi
+    echo "build: $SECONDS s"
 fi
-echo "build: $SECONDS s"
 
 # simulate RUN LOG [plusargs]: one bench run from the project root, which must pass
 simulate() {
@@ -136,11 +165,12 @@ declare -A from_ns to_ns
 for run in "${runs[@]}"; do
     mkdir -p "$out/$run"
     SECONDS=0
-    simulate "$run" "$out/$run/events.log"
+    [ -n "$activity" ] || simulate "$run" "$out/$run/events.log"
+    events="$inputs/$run/events.log"
     from=""
     to=""
-    read -r from to < <(window "$run" "$out/$run/events.log") || true
-    [ -n "$from" ] && [ -n "$to" ] || fail "$run: no steady-state window found, log $out/$run/events.log"
+    read -r from to < <(window "$run" "$events") || true
+    [ -n "$from" ] && [ -n "$to" ] || fail "$run: no steady-state window found, log $events"
     from_ns[$run]="$from"
     to_ns[$run]="$to"
 
@@ -149,7 +179,7 @@ for run in "${runs[@]}"; do
         BEGIN { count["feat"] = count["desc"] = count["batch"] = count["apb"] = 0 }
         $1 == "POWER" && ($2 in count) && $3 >= from && $3 < to { count[$2]++ }
         END { printf "%.3f %d %d %d %d\n", to - from, count["feat"], count["desc"], count["batch"], count["apb"] }' \
-        "$out/$run/events.log")
+        "$events")
     echo "$run: window $from to $to ns ($span ns), transfers inside: feat $feat desc $desc batch $batch apb $apb"
     awk -v span="$span" 'BEGIN { exit !(span >= 3000) }' || fail "$run: window of $span ns, under 3000 ns"
     case "$run" in
@@ -163,6 +193,7 @@ for run in "${runs[@]}"; do
             [ $((feat + desc + batch + apb)) -eq 0 ] || fail "idle: transfers inside the window"
             ;;
     esac
+    [ -z "$activity" ] || continue
 
     # Dump from the window start to the end of the run, then cut at the window end,
     # with times from 0 so that the file spans exactly the window. The bench's real
@@ -204,7 +235,7 @@ done
 SECONDS=0
 declare -A pids statuses
 for run in "${runs[@]}"; do
-    env PLATFORM_DIR="$platform_dir" ODB="$odb" SPEF="$spef" VCD="$out/$run/activity.vcd" RUN="$run" \
+    env PLATFORM_DIR="$platform_dir" ODB="$odb" SPEF="$spef" VCD="$inputs/$run/activity.vcd" RUN="$run" \
         SDC="$sdc" THREADS=1 OUT="$out/$run" \
         timeout 1800 openroad -no_init -exit scripts/power_report.tcl > "$out/$run/power.log" 2>&1 &
     pids[$run]=$!
