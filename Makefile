@@ -127,40 +127,46 @@ $(results)/final.gds: $(stamps)/final
 	  -rd in_def=$(results)/final.def -rd in_files='$(gds_files)' -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$(results)/final.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py)
 
-# Hand-off views: the Liberty model of each corner and the SDC of each mode, each in a
-# session of its own. The TT session also writes the LEF, netlist, GDS and SPEF.
+# Hand-off views: the early and late Liberty models of each corner and the SDC of each
+# mode, each in a session of its own. The models take their port conditions from the
+# functional SDC view. The TT session also writes the LEF, netlist and GDS.
 views := $(BUILD)/views
 view_corners := SS TT FF
 SHIFT_SDC ?= constraints/roia_shift.sdc
-.PHONY: check-views
-views: $(foreach pvt,$(view_corners),$(views)/roia_$(pvt).lib) $(views)/roia_func.sdc $(views)/roia_shift.sdc
-$(views)/roia_%.lib: $(results)/final.gds flow/views.tcl $(FUNC_SDC)
+.PHONY: check-views check-top
+views: $(foreach pvt,$(view_corners),$(views)/roia_$(pvt)_late.lib) $(views)/roia_func.sdc $(views)/roia_shift.sdc
+$(views)/roia_%_late.lib: $(results)/final.gds flow/views.tcl flow/port_conditions.tcl $(views)/roia_func.sdc
 	@$(call run,views-$*,views_$*,VIEWS=$(views) PVT=$* $(openroad) flow/views.tcl)
-$(views)/roia.lef $(views)/roia.v $(views)/roia.gds: $(views)/roia_TT.lib
+$(foreach pvt,$(view_corners),$(eval $(views)/roia_$(pvt)_early.lib $(views)/roia_$(pvt).spef: $(views)/roia_$(pvt)_late.lib))
+$(views)/roia.lef $(views)/roia.v $(views)/roia.gds: $(views)/roia_TT_late.lib
 $(views)/roia_func.sdc: $(results)/final.gds flow/views.tcl $(FUNC_SDC)
 	@$(call run,views-func,views_func,VIEWS=$(views) MODE=func MODE_SDC=$(FUNC_SDC) $(openroad) flow/views.tcl)
 $(views)/roia_shift.sdc: $(results)/final.gds flow/views.tcl $(SHIFT_SDC)
 	@$(call run,views-shift,views_shift,VIEWS=$(views) MODE=shift MODE_SDC=$(SHIFT_SDC) $(openroad) flow/views.tcl)
 
-# The Liberty views against the LEF's pins and the port budgets, in OpenSTA. TT and FF
-# are compared with the SS figures, so SS runs first.
-check-views: $(foreach pvt,$(view_corners),$(views)/roia_$(pvt).lib) $(views)/roia.lef
+# The models of each corner against the block's own STA under the same port conditions:
+# the block side writes each port's slacks, the model side times a wrapper and compares.
+check-views: $(foreach pvt,$(view_corners),$(views)/roia_$(pvt)_early.lib $(views)/roia_$(pvt).spef) \
+  $(views)/roia.lef $(views)/roia.v $(views)/roia_func.sdc
 	@mkdir -p $(logs) $(reports)
 	@status=0; for pvt in $(view_corners); do \
-	  VIEWS=$(views) PVT=$$pvt CONFIG=signoff/roia.toml REPORTS=$(reports) \
-	    sta -no_init -no_splash -exit scripts/check_views.tcl 2>&1 | tee $(logs)/check_views_$$pvt.log || status=1; \
+	  for side in block model; do \
+	    VIEWS=$(views) PVT=$$pvt SIDE=$$side REPORTS=$(reports) PLATFORM_DIR=$(platform_dir) \
+	      sta -no_init -no_splash -exit scripts/check_views.tcl > $(logs)/check_views_$${pvt}_$$side.log 2>&1 \
+	      || { grep -v '^Warning' $(logs)/check_views_$${pvt}_$$side.log | tail -n 30; status=1; break; }; \
+	    sed -n '/slacks compared/,$$p' $(logs)/check_views_$${pvt}_$$side.log; \
+	    tail -n 1 $(logs)/check_views_$${pvt}_$$side.log; \
+	  done; \
 	done; exit $$status
 
-# checks
-check-flow: $(results)/5_place.odb
-	@$(call run,check-flow,check_flow,ODB=$(results)/5_place.odb $(openroad) flow/check.tcl)
+# The block's supply in a two-instance top built with stock pdngen commands. The drop at
+# the pins is held to the top's share of the 2% limit (Mindelo-ROIA integration, Supply).
+check-top: views/roia.lef runs/signoff.csv
+	@mkdir -p $(logs) $(reports)
+	@$(call run,check-top,check_top,LEF=views/roia.lef SIGNOFF_CSV=runs/signoff.csv \
+	  VDD_SHARE_PCT=0.81 VSS_SHARE_PCT=0.91 $(openroad) scripts/check_top.tcl)
+	@grep -E '^(TOP|PASS|FAIL) |^check-top: (PASS|FAIL)' $(logs)/check_top.log
 
-check-floorplan: $(results)/5_place.odb
-	@$(call run,check-floorplan,check_floorplan,ODB=$(results)/5_place.odb SYNTH=$(results)/1_synth.v \
-	  $(openroad) scripts/check_floorplan.tcl)
-
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_ARGS ?=
 signoff: $(results)/final.gds own-checks views
 	signoff run signoff/roia.toml -D build=$(BUILD) $(SIGNOFF_ARGS)
 
@@ -207,7 +213,7 @@ clock-report: $(results)/final.gds
 	  grep -E '^(CLOCK|PORTS|SCAN_EN) ' $(logs)/clock_report_$$corner.log; \
 	done
 
-own-checks: $(results)/final.gds four-state model-test rtl-checks check-views
+own-checks: $(results)/final.gds four-state model-test rtl-checks check-views check-top
 	@$(call run,final-cells,final_cells,ODB=$(results)/final.odb $(openroad) scripts/check_cells.tcl)
 	@$(call run,final-scan-sim,final_scan_sim,NETLIST=$(results)/final.v CHAINS=$(results)/4_scan_chains.txt \
 	  FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh)
@@ -217,7 +223,7 @@ own-checks: $(results)/final.gds four-state model-test rtl-checks check-views
 	  $(openroad) scripts/check_floorplan.tcl)
 
 test: signoff-bench check-flow signoff-early check-floorplan check-cells scan-sim model-test four-state \
-  rtl-checks
+  rtl-checks check-top
 
 clean:
 	rm -rf $(BUILD)

@@ -1,12 +1,18 @@
-# Liberty view of roia at one corner against the abstract's pins and the functional port budgets
+# Timing models of roia at one corner against the block's own STA, port by port
+#
+# SIDE=block times the final netlist with its extracted parasitics and the 5% OCV and
+# writes each port's slacks. SIDE=model times a wrapper of the early and late models
+# under the same port conditions and compares. A model slack above the block's is
+# optimistic, and one more than 10 ps below it is too pessimistic.
 
 set views $::env(VIEWS)
 set pvt $::env(PVT)
+set side $::env(SIDE)
 set reports $::env(REPORTS)
-set mode func
+set platform_dir $::env(PLATFORM_DIR)
+set table $reports/check_views_block_$pvt.txt
+set pessimism_limit 10.0
 set failures {}
-file delete $reports/check_views_$pvt.txt
-set_cmd_units -time ps -capacitance fF
 
 proc fail {message} {
   global failures
@@ -15,73 +21,79 @@ proc fail {message} {
 }
 
 proc verdict {} {
-  global failures pvt
+  global failures pvt side
   if {[llength $failures] > 0} {
-    puts "check-views $pvt: FAIL, [llength $failures] problems"
+    puts "check-views $pvt $side: FAIL, [llength $failures] problems"
     exit 1
   }
-  puts "check-views $pvt: PASS"
+  puts "check-views $pvt $side: PASS"
   exit 0
 }
 
-# clocks, port budgets and exempt ports of the mode, from the sign-off configuration
-set budgets [exec /usr/bin/python3 - $::env(CONFIG) $mode << {
-import sys, tomllib
+source [file join [file dirname [file normalize [info script]]] .. flow port_conditions.tcl]
+set records [read_port_conditions $views/roia_func.sdc]
 
-def tables(path):
-    with open(path, "rb") as file:
-        data = tomllib.load(file)
-    included = data.get("include", [])
-    found = []
-    for name in [included] if isinstance(included, str) else included:
-        found += tables(name)
-    return found + [data]
-
-path, mode = sys.argv[1:]
-clocks, ports, exempt = {}, [], []
-for data in tables(path):
-    timing = data.get("timing", {})
-    for entry in timing.get("clock", []):
-        if mode in entry.get("modes", [mode]) and entry["name"] not in clocks:
-            clocks[entry["name"]] = [entry["period_ns"], entry["uncertainty_ns"][1]]
-    for entry in timing.get("port", []):
-        if mode in entry.get("modes", [mode]):
-            keys = {key: entry[key] for key in ("input_ns", "output_ns", "load_ff") if key in entry}
-            ports.append([entry["name"], keys])
-    for entry in data.get("allow", []):
-        if entry.get("what") == "unread_input":
-            exempt += entry["names"]
-    for entry in data.get("inserted", []):
-        exempt += list(entry.get("hold", {}))
-
-def tcl(value):
-    if isinstance(value, dict):
-        value = [item for pair in value.items() for item in pair]
-    if isinstance(value, list):
-        return "{" + " ".join(tcl(item) for item in value) + "}"
-    return "{" + str(value) + "}"
-
-print("clocks", tcl(clocks))
-print("ports", tcl(ports))
-print("exempt", tcl(exempt))
-}]
-set clocks [dict get $budgets clocks]
-set budget_entries [dict get $budgets ports]
-set exempt [dict get $budgets exempt]
-
-# The first entry that names the port and sets the key binds, as in sign-off.
-proc budget {port key} {
-  global budget_entries
-  foreach entry $budget_entries {
-    lassign $entry pattern keys
-    if {[string match $pattern $port] && [dict exists $keys $key]} {
-      return [list $pattern [dict get $keys $key]]
-    }
+# standard cells of the corner, for the block and for the wrapper's drivers
+foreach vt {L R SL} {
+  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${pvt}_nldm_$release
   }
-  return {}
 }
 
-# signal pins of the abstract
+# slacks SETUP and HOLD of every data port, rise and fall, against its budget's clock
+proc port_slacks {port_clocks} {
+  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  set slacks {}
+  foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
+    if {$port in $clock_ports} {
+      continue
+    }
+    set clock [expr {[dict exists $port_clocks $port] ? [dict get $port_clocks $port] : ""}]
+    set direction [get_property [get_ports $port] direction]
+    foreach {check delay} {setup max hold min} {
+      foreach edge {rise fall} {
+        set slack none
+        if {$clock ne "" && $direction eq "input"} {
+          foreach end [find_timing_paths -${edge}_from [get_ports $port] -path_delay $delay \
+                         -group_path_count 200 -endpoint_path_count 1] {
+            if {[$end is_check] && ![$end is_path_delay] && [get_full_name [$end target_clk]] eq $clock} {
+              set slack [format %.4f [expr {[$end slack] * 1e12}]]
+              break
+            }
+          }
+        } elseif {$clock ne ""} {
+          set end [lindex [find_timing_paths -${edge}_to [get_ports $port] -path_delay $delay] 0]
+          if {$end ne "" && [$end is_output_delay] && [get_full_name [$end target_clk]] eq $clock} {
+            set slack [format %.4f [expr {[$end slack] * 1e12}]]
+          }
+        }
+        lappend slacks [list $port $check $edge $slack]
+      }
+    }
+  }
+  return $slacks
+}
+
+# block side
+if {$side eq "block"} {
+  foreach master {fakeram7_256x32 fakeram_256x64} {
+    read_liberty $platform_dir/lib/NLDM/$master.lib
+  }
+  read_verilog $views/roia.v
+  link_design roia
+  read_spef $views/roia_$pvt.spef
+  set slacks [port_slacks [apply_port_conditions $records block]]
+  set out [open $table w]
+  foreach line $slacks {
+    puts $out $line
+  }
+  close $out
+  puts "$table: [llength $slacks] slacks"
+  verdict
+}
+
+# model side: both models carry every pin of the abstract, the supply pins and the corner's
+# voltage map
 set pins {}
 set supplies {}
 set in [open $views/roia.lef]
@@ -100,40 +112,59 @@ foreach line [split [read $in] \n] {
   }
 }
 close $in
-if {[dict size $pins] == 0} {
-  fail "roia.lef: no signal pins"
+if {[dict size $pins] == 0 || [lsort $supplies] ne {VDD VSS}} {
+  fail "roia.lef: [dict size $pins] signal pins, supplies $supplies"
 }
 
-# every pin in the model with its direction, and no other signal pin
-read_liberty $views/roia_$pvt.lib
-if {[sta::find_liberty roia_$pvt] eq "NULL"} {
-  fail "roia_$pvt.lib: no library roia_$pvt"
-  verdict
-}
-set model_pins {}
-foreach pin [get_lib_pins roia_$pvt/roia/*] {
-  if {![$pin is_bus]} {
-    dict set model_pins [get_property $pin name] [get_property $pin direction]
+set voltage [dict get {SS 0.63 TT 0.70 FF 0.77} $pvt]
+foreach model {early late} {
+  set path $views/roia_${pvt}_$model.lib
+  if {![file exists $path]} {
+    fail "$path missing"
+    verdict
   }
-}
-dict for {name direction} $pins {
-  if {![dict exists $model_pins $name]} {
-    fail "roia_$pvt.lib: port $name missing"
-  } elseif {[dict get $model_pins $name] ne $direction} {
-    fail "roia_$pvt.lib: port $name is [dict get $model_pins $name], the abstract has $direction"
+  set in [open $path]
+  set text [read $in]
+  close $in
+  foreach {net type level} [list VDD primary_power $voltage VSS primary_ground 0] {
+    if {![regexp "voltage_map \\($net, (\[0-9.\]+)\\)" $text -> value] || abs($value - $level) > 1e-6} {
+      fail "roia_${pvt}_$model.lib: no voltage_map of $net at $level V"
+    }
+    if {![regexp "pg_pin \\($net\\) \{\\s*voltage_name : $net;\\s*pg_type : $type;" $text]} {
+      fail "roia_${pvt}_$model.lib: no pg_pin $net of type $type"
+    }
   }
-}
-foreach name [dict keys $model_pins] {
-  if {![dict exists $pins $name] && $name ni $supplies} {
-    fail "roia_$pvt.lib: port $name is not in the abstract"
+  read_liberty -[expr {$model eq "early" ? "min" : "max"}] $path
+  set library [sta::find_liberty roia_${pvt}_$model]
+  if {$library eq "NULL"} {
+    fail "$path: no library roia_${pvt}_$model"
+    verdict
   }
+  set model_pins {}
+  foreach pin [get_lib_pins roia_${pvt}_$model/roia/*] {
+    if {![$pin is_bus] && ![$pin is_pwr_gnd]} {
+      dict set model_pins [get_property $pin name] [get_property $pin direction]
+    }
+  }
+  dict for {name direction} $pins {
+    if {![dict exists $model_pins $name]} {
+      fail "roia_${pvt}_$model.lib: port $name missing"
+    } elseif {[dict get $model_pins $name] ne $direction} {
+      fail "roia_${pvt}_$model.lib: port $name is [dict get $model_pins $name], the abstract has $direction"
+    }
+  }
+  foreach name [dict keys $model_pins] {
+    if {![dict exists $pins $name]} {
+      fail "roia_${pvt}_$model.lib: port $name is not in the abstract"
+    }
+  }
+  puts "roia_${pvt}_$model.lib: [dict size $model_pins] signal ports, [dict size $pins] signal pins in roia.lef"
 }
-puts "roia_$pvt.lib: [dict size $model_pins] ports, [dict size $pins] signal pins in roia.lef, supplies $supplies"
 if {[llength $failures] > 0} {
   verdict
 }
 
-# the block alone in a netlist, its pins straight to the ports
+# one instance of the block, its pins straight to the ports
 set buses {}
 dict for {name direction} $pins {
   if {![regexp {^(.+)\[(\d+)\]$} $name -> base bit]} {
@@ -144,7 +175,7 @@ dict for {name direction} $pins {
   dict set base_directions $base $direction
 }
 set netlist [file tempfile netlist_path .v]
-puts $netlist "module roia_views ([join [dict keys $buses] {, }]);"
+puts $netlist "module roia_wrapper ([join [dict keys $buses] {, }]);"
 dict for {base bits} $buses {
   set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
   puts $netlist "  [dict get $base_directions $base] $range$base;"
@@ -154,161 +185,65 @@ puts $netlist "endmodule"
 close $netlist
 read_verilog $netlist_path
 file delete $netlist_path
-link_design roia_views
+link_design roia_wrapper
+set slacks [port_slacks [apply_port_conditions $records model]]
 
-# Clocks start at the ports and are propagated, so that the model's arcs are taken as
-# written. Every data port is timed against every clock at zero external delay.
-dict for {clock values} $clocks {
-  create_clock -name $clock -period [expr {[lindex $values 0] * 1000}] [get_ports $clock]
+# comparison
+if {![file exists $table]} {
+  fail "no block slacks in $table"
+  verdict
 }
-set_propagated_clock [all_clocks]
-set_clock_groups -asynchronous {*}[concat {*}[lmap clock [dict keys $clocks] {list -group $clock}]]
-set add {}
-foreach clock [dict keys $clocks] {
-  set_input_delay 0 -clock $clock {*}$add [all_inputs -no_clocks]
-  set_output_delay 0 -clock $clock {*}$add [all_outputs]
-  set add -add_delay
-}
-foreach port [all_outputs] {
-  set_load [lindex [budget [get_name $port] load_ff] 1] $port
-}
-
-# insertion of each clock from the model's clock tree paths, rising edge
-set insertion {}
-foreach clock [dict keys $clocks] {
-  sta::redirect_string_begin
-  report_clock_latency -include_internal_latency -clocks $clock -digits 3
-  set text [sta::redirect_string_end]
-  set rising 0
-  foreach line [split $text \n] {
-    if {[regexp {^\s*(rise|fall) -> } $line -> edge]} {
-      set rising [expr {$edge eq "rise"}]
-    } elseif {$rising && [regexp {^\s*([-\d.]+)\s+([-\d.]+)\s+internal clock latency} $line -> low high]} {
-      dict set insertion $clock [list $low $high]
-    }
-  }
-  if {![dict exists $insertion $clock]} {
-    fail "roia_$pvt.lib: no clock tree path for $clock"
-    verdict
-  }
-}
-
-# worst arc of a pin against each clock: clock-to-output at the load, setup or hold
-proc worst_arcs {pin delay} {
-  set found {}
-  foreach end [find_timing_paths -to $pin -path_delay $delay -group_path_count 100 -endpoint_path_count 100] {
-    set clock [get_name [$end target_clk]]
-    set value [expr {([$end is_output_delay] ? [$end data_arrival_time] : [$end margin]) * 1e12}]
-    if {![dict exists $found $clock] || $value > [dict get $found $clock]} {
-      dict set found $clock $value
-    }
-  }
-  return $found
-}
-
-# The budgets count from the mean clock arrival at the registers, which lies between the
-# model's minimum and maximum clock tree path, so we take the end that is worse for the
-# port. An output's share of the period is its clock-to-output at the budget's load less
-# the minimum insertion, and an input's share is its setup plus the maximum insertion. At
-# SS a share must fit in the period less the port budget and the setup uncertainty. At TT
-# and FF it must also be no larger than the same port's share at SS. Ports without a
-# budget (the resets) are reported and not judged.
-if {$pvt ne "SS"} {
-  if {![file exists $reports/check_views_SS.txt]} {
-    fail "no passing SS check to compare with"
-    verdict
-  }
-  set slow_shares {}
-  set in [open $reports/check_views_SS.txt]
-  foreach line [split [string trim [read $in]] \n] {
-    lassign $line name clock share
-    dict set slow_shares $name $clock $share
-  }
-  close $in
-}
-set shares {}
-set summary {}
-set holds {}
-dict for {name direction} $pins {
-  if {[dict exists $clocks $name]} {
+set block_slacks {}
+set in [open $table]
+foreach line [split [string trim [read $in]] \n] {
+  if {[llength $line] != 4} {
+    fail "$table: unparsed line '$line'"
     continue
   }
-  if {$direction eq "output"} {
-    set kind clock-to-output
-    set arcs [worst_arcs [get_ports $name] max]
-    lassign [budget $name output_ns] group bounds
-  } else {
-    set kind setup
-    set arcs [worst_arcs [get_pins block/$name] max]
-    lassign [budget $name input_ns] group bounds
+  lassign $line port check edge slack
+  dict set block_slacks "$port $check $edge" $slack
+}
+close $in
+if {[dict size $block_slacks] != [llength $slacks]} {
+  fail "$table: [dict size $block_slacks] slacks, the wrapper has [llength $slacks]"
+}
+
+set compared 0
+set worst {}
+foreach line $slacks {
+  lassign $line port check edge model
+  set key "$port $check $edge"
+  if {![dict exists $block_slacks $key]} {
+    fail "$key: not timed in the block"
+    continue
   }
-  if {$group eq ""} {
-    set group $name
+  set block [dict get $block_slacks $key]
+  if {$block eq "none" && $model eq "none"} {
+    continue
   }
-  if {$direction ne "output"} {
-    dict for {clock value} [worst_arcs [get_pins block/$name] min] {
-      if {![dict exists $holds $group $clock] || $value > [lindex [dict get $holds $group $clock] 0]} {
-        dict set holds $group $clock [list $value $name]
-      }
-    }
+  if {$block eq "none" || $model eq "none"} {
+    fail "$key: block slack $block, model slack $model"
+    continue
   }
-  if {[dict size $arcs] == 0 && $bounds ne "" && $name ni $exempt} {
-    fail "$name: no $kind arc in roia_$pvt.lib"
+  incr compared
+  set pessimism [expr {$block - $model}]
+  if {$pessimism < -1e-6} {
+    fail [format "%s: model optimistic by %.4f ps (block %.4f, model %.4f)" $key [expr {-$pessimism}] $block $model]
+  } elseif {$pessimism > $pessimism_limit} {
+    fail [format "%s: model pessimistic by %.4f ps (block %.4f, model %.4f)" $key $pessimism $block $model]
   }
-  dict for {clock value} $arcs {
-    lassign [dict get $insertion $clock] low high
-    set share [expr {$direction eq "output" ? $value - $low : $value + $high}]
-    dict set shares $name $clock $share
-    set limit ""
-    if {$bounds ne ""} {
-      lassign [dict get $clocks $clock] period uncertainty
-      set limit [expr {($period - [lindex $bounds 1] - $uncertainty) * 1000}]
-      if {$pvt ne "SS"} {
-        if {![dict exists $slow_shares $name $clock]} {
-          fail "$name: $kind arc against $clock at $pvt and not at SS"
-          continue
-        }
-        set limit [expr {min($limit, [dict get $slow_shares $name $clock])}]
-      }
-      if {$share > $limit + 0.01} {
-        fail [format "%s: %s share %.1f ps against %s, limit %.1f ps" $name $kind $share $clock $limit]
-      }
-    }
-    set key [list $group $kind $clock]
-    if {![dict exists $summary $key] || $share > [lindex [dict get $summary $key] 1]} {
-      dict set summary $key [list $value $share $limit $name]
-    }
+  regsub {\[\d+\]$} $port {} group
+  set group_key "$group $check"
+  if {![dict exists $worst $group_key] || $pessimism > [lindex [dict get $worst $group_key] 0]} {
+    dict set worst $group_key [list $pessimism $block $model $port $edge]
   }
 }
 
-# shares of a passing corner, for the faster corners to compare with
-if {[llength $failures] == 0} {
-  set out [open $reports/check_views_$pvt.txt w]
-  dict for {name by_clock} $shares {
-    dict for {clock share} $by_clock {
-      puts $out [format "%s %s %.3f" $name $clock $share]
-    }
-  }
-  close $out
-}
-
-# report
-puts "\n$pvt insertion from the model, rising edge, min / max (ps)"
-dict for {clock values} $insertion {
-  puts [format "  %-9s %8.1f / %8.1f" $clock {*}$values]
-}
-puts "\n$pvt worst port of each interface: model figure, its share of the period, limit (ps)"
-puts [format "  %-11s %-15s %-9s %8s %8s %8s  %s" interface arc clock figure share limit port]
-foreach key [lsort [dict keys $summary]] {
-  lassign [dict get $summary $key] value share limit name
-  set limit [expr {$limit eq "" ? "-" : [format %.1f $limit]}]
-  puts [format "  %-11s %-15s %-9s %8.1f %8.1f %8s  %s" {*}$key $value $share $limit $name]
-}
-puts "\n$pvt worst hold of each interface, not judged (ps)"
-foreach group [lsort [dict keys $holds]] {
-  dict for {clock values} [dict get $holds $group] {
-    puts [format "  %-11s %-9s %8.1f  %s" $group $clock {*}$values]
-  }
+puts "\n$pvt: $compared slacks compared; model less block slack, worst port of each group (ps)"
+puts [format "  %-14s %-6s %10s %10s %10s  %s" group check block model pessimism port]
+foreach key [lsort [dict keys $worst]] {
+  lassign [dict get $worst $key] pessimism block model port edge
+  puts [format "  %-14s %-6s %10.3f %10.3f %10.3f  %s %s" {*}$key $block $model $pessimism $port $edge]
 }
 puts ""
 verdict

@@ -205,6 +205,10 @@ built = "$build/views/roia.lef"
 committed = "views/roia_*.lib"
 built = "$build/views/roia_*.lib"
 
+[[rebuilt]]
+committed = "views/roia_*.sdc"
+built = "$build/views/roia_*.sdc"
+
 # faults of the floorplan's lane order and of the view check
 [[fault]]
 name = "lanes_swapped"
@@ -215,7 +219,28 @@ needs = ["$build/results/5_place.odb", "$build/results/1_synth.v"]
 
 [[fault]]
 name = "view_port_missing"
-build = "python3 tests/cases/faults/drop_view_port.py $build/views/roia_SS.lib"
-command = "VIEWS=$build/views PVT=SS CONFIG=signoff/roia.toml REPORTS=$build/reports sta -no_init -no_splash -exit scripts/check_views.tcl"
+build = "python3 tests/cases/faults/drop_view_port.py $build/views/roia_SS_late.lib"
+command = "VIEWS=$build/views PVT=SS SIDE=model REPORTS=$build/reports PLATFORM_DIR=$FLOW_HOME/platforms/asap7 sta -no_init -no_splash -exit scripts/check_views.tcl"
 says = "port crop_valid missing"
-needs = ["$build/views/roia_SS.lib", "$build/views/roia.lef"]
+needs = ["$build/views/roia_SS_early.lib", "$build/views/roia_SS_late.lib", "$build/views/roia.lef", "$build/views/roia_func.sdc"]
+
+[[fault]]
+name = "late_only_model"
+build = "python3 tests/cases/faults/late_only_model.py $build/views SS"
+command = "VIEWS=$build/views PVT=SS SIDE=model REPORTS=$build/reports PLATFORM_DIR=$FLOW_HOME/platforms/asap7 sta -no_init -no_splash -exit scripts/check_views.tcl"
+says = "model optimistic"
+needs = ["$build/views/roia_SS_early.lib", "$build/views/roia_SS_late.lib", "$build/views/roia.lef", "$build/views/roia_func.sdc", "$build/reports/check_views_block_SS.txt"]
+
+# faults of the top supply check and of the power-ratio bar
+[[fault]]
+name = "vss_pins_on_m8"
+build = "python3 tests/cases/faults/vss_pins_on_m8.py views/roia.lef $build/check_top/roia.lef"
+command = "LEF=$build/check_top/roia.lef SIGNOFF_CSV=runs/signoff.csv VDD_SHARE_PCT=0.81 VSS_SHARE_PCT=0.91 env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 REPORTS=$build/reports THREADS=1 openroad -no_init -exit scripts/check_top.tcl"
+says = "VSS grid does not reach every instance"
+
+[[fault]]
+name = "gated_clocks_toggle_at_idle"
+build = "python3 tests/cases/faults/toggle_gated_clocks.py build/power $build/gated_clocks_activity"
+command = "ACTIVITY=$build/gated_clocks_activity NETLIST=$build/results/final.v ODB=$build/results/final.odb SPEF=$build/results/final.spef THREADS=1 scripts/power_ratio.sh"
+says = "POWER FAIL idle ratio"
+needs = ["$build/results/final.v", "$build/results/final.odb", "$build/results/final.spef", "build/power/workload/events.log", "build/power/workload/activity.vcd", "build/power/quarter/events.log", "build/power/quarter/activity.vcd", "build/power/idle/events.log", "build/power/idle/activity.vcd"]

@@ -1,10 +1,12 @@
 """Fault for the view check: the crop_valid pin group taken out of a Liberty view."""
 
+import re
 import sys
 
 path = sys.argv[1]
 text = open(path).read()
-start = text.find('pin("crop_valid")')
+found = re.search(r'pin ?\("crop_valid"\)', text)
+start = found.start() if found else -1
 if start < 0:
     sys.exit("no crop_valid pin in " + path)
 depth = 0
