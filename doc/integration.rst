@@ -4,9 +4,10 @@ Mindelo-ROIA integration
 Mindelo-ROIA (block and top module ``roia``) is the ROI-align crop resampler of the
 detection NPU. It is one flat ASAP7 block at 1.0 GHz with ten SRAM macros. The NPU top
 places two instances, one per detection cluster, from the hand-off views that ``make views``
-writes (GDS, abstract LEF, netlist, SPEF, SDC, and Liberty at SS, TT and FF).
+writes (GDS, abstract LEF, netlist, SPEF, SDC, and an early and a late Liberty model at SS,
+TT and FF). These are the views of release 1.1, whose layout is that of release 1.0.
 
-The figures here belong to the release 1.0 layout, built by ``make signoff`` from a clean
+The layout figures here belong to the release 1.0 layout, built by ``make signoff`` from a clean
 checkout of commit 8011aa8 and signed off there (SIGNOFF PASS). They were first measured on
 an earlier build of the same RTL and flow (build flow2), whose final DEF and netlist are
 byte-identical to the release build's, and ``make pin-report``, ``make clock-report`` and
@@ -77,9 +78,10 @@ on the 0.054 x 0.27 um site grid, with tracks and rows counted from the top's or
      - 0.108 + 0.432 n
      - 1.08 + 2.16 n
 
-MY and R180 also mirror the order of the supply pins (see Supply). Two instances in R0 or MX
-whose x origins differ by a multiple of 21.6 um can share one pattern of top-level M9
-straps. The block's timing and power do not depend on the orientation.
+MY and R180 also mirror the order of the supply pins (see Supply). The top's Pad straps
+must lie over the block's M8 straps, which R0 and MY place alike and MX and R180 mirror, so
+both instances should be placed in the same one of these two groups at the same y origin
+modulo 21.6 um. The block's timing and power do not depend on the orientation.
 
 Pins
 ----
@@ -183,12 +185,11 @@ layers hold the following (the script's ``LAYER`` lines):
    * - M9
      - vertical
      - the supply pins only
-     - supply straps on the block's pins, and signals between the pins at the rule deck's
-       spacing to them
+     - signals between the pins at the rule deck's spacing to them
    * - Pad
      - horizontal
      - nothing
-     - yes
+     - supply straps over the block's M8 straps, joined to the pins by V9 (see Supply)
 
 The block keeps its own cells 2.16 um inside the outline and needs no halo for them. The
 west pins take every second M4 track over 18.8 um, so the top should keep its cells and
@@ -217,15 +218,67 @@ to 103.689 um. Their left edges from the block's origin (the script's ``SUPPLY``
 with k from 0 to 7. Inside, M9 feeds the M8 straps and they the grid down to the M1 and M2
 rails and the SRAMs' M4 supply pins.
 
-The top connects with M9 straps of its grid lying on the pins, at the same x and at least as
-wide, over their whole length. They continue past both ends of the pins and across the
-outline, and the top's M8 straps join them by V8 outside the block. The pins end 2.151 um
-inside the outline at the north and the south, so a strap that stops at the outline does
-not reach them. A trial top with two instances and a stock ``pdngen`` grid on M8 and M9
-aligned to the pins (not kept) ended its straps about 2 um before the pin ends and left the
-pins unconnected (PSM-0039), both with an earlier abstract LEF that obstructed M9 and with
-that obstruction removed. The top must therefore draw the joins itself and show with
-``check_power_grid`` that both nets reach both instances.
+The top joins the supply pins from Pad and not from M9. ``pdngen`` stops a top's M9
+straps 2 um short of an instance's pins, and the pins end 2.151 um inside the outline, so a
+grid on M8 and M9 alone leaves them unconnected (PSM-0039). A trial with the pins drawn to
+the outline gave the same gap at the outline (``runs/views.rst``). The top's core grid
+(``define_pdn_grid -pins Pad``) therefore has M8 and M9 straps 1.6 um wide at a 21.6 um pitch
+per net, and Pad straps 2.0 um wide and 2.0 um apart at the same pitch, which cross the
+block. A macro grid on the block holds only the connection::
+
+    define_pdn_grid -name block -macro -cells roia -voltage_domains CORE
+    add_pdn_connect -grid block -layers {M9 Pad}
+
+``pdngen`` then places a V9 array wherever a Pad strap crosses a pin of its own net. The
+Pad straps should lie over the block's M8 straps, so that each V9 array sits on the V8
+stack below it. In R0 and MY the block's VSS and VDD M8 straps are centred 7.56 um and
+10.76 um above its origin, every 21.6 um, and MX and R180 mirror them in y. With the top's
+core starting at y = 2.16 um, instances in R0 or MY at y = 21.6 um take a Pad offset of
+5.0 um starting with VSS, and instances in MX or R180 at y = 22.68 um take 7.2 um starting
+with VDD.
+
+``make check-top`` builds this top on the committed LEF with ``u_roia_0`` in R0 at
+(21.6, 21.6) um and ``u_roia_1`` in MY at (208.764, 21.6) um, checks both nets with
+``check_power_grid`` and reads each instance's terminal voltage from ``analyze_power_grid``
+at the full-load power of 51.11 mW per instance (SS, 0.63 V, estimate). The placements
+below were also tried, each passing ``check_power_grid`` on both nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientations
+     - Space between the instances
+     - VDD drop
+     - VSS drop
+   * - R0 and MY
+     - 0, 21.6 and 43.2 um
+     - 1.95 mV (0.31%)
+     - 4.62 mV (0.73%)
+   * - R0 and R0
+     - 21.6 um
+     - 1.95 mV (0.31%)
+     - 4.62 mV (0.73%)
+   * - MX and R180
+     - 21.6 um
+     - 2.09 mV (0.33%)
+     - 4.47 mV (0.71%)
+   * - Share left to the top
+     -
+     - 5.1 mV (0.81%)
+     - 5.7 mV (0.91%)
+
+An R0 and an R180 instance in one top cannot both have their M8 straps under the Pad
+straps, and the R180 instance then read 1.12% on VSS, over the share. Both instances give
+the same figure, and the space between them does not change it, because PSM draws each
+instance's current through one node tied to the middle of every supply pin and takes
+every Pad strap as an ideal source. The figure is the drop through V9 and along M9 from the
+nearest Pad strap to the middle of the pin. In the block the current leaves M9 at every M8
+strap, so the figure overstates the drop into the pins. The drop from the package down to
+the Pad straps is not in it and must be added in the NPU top's own analysis. The kit gives
+Pad and V9 no resistance, so Pad is taken as equal to M9 and V9 as equal to V8, beside the
+extraction rules' values for M8 and M9. The platform's KLayout layer map contains V9
+(95/0) but no Pad layer, so a top that streams out its Pad straps must add Pad to its GDS
+layer map.
 
 The static supply drop inside the block is 1.194% (7.52 mV at 0.63 V) on VDD and 1.093%
 (6.89 mV) on VSS, against the limit of 2% per rail. That uses 60% and 55% of the limit.
@@ -427,6 +480,53 @@ worst hold slack of +8.2 ps at SS, on ``scan_in[6]``.
 The reset pins have no budget. Each is bounded to 1,000 ps from the pin to the first stage
 of its synchronizers, inside the block.
 
+Timing models
+-------------
+
+Each corner has two Liberty models of the block, cell ``roia``: the early model
+(``views/roia_SS_early.lib``, library ``roia_SS_early``) and the late model
+(``views/roia_SS_late.lib``), and likewise for TT and FF. OpenSTA reads them as a pair::
+
+    read_liberty -corner SS -min views/roia_SS_early.lib
+    read_liberty -corner SS -max views/roia_SS_late.lib
+
+``flow/views.tcl`` measures them on the final layout with extracted parasitics, the
+functional SDC view and its 5% derates (10% on the SRAMs), one corner a session. The
+late model holds the late clock-to-output arc of every output, the early model the early
+one, each as a table over eight loads from 1.44 to 92.16 fF that includes the budgets'
+5 fF. Both models hold the setup and hold requirement of every data input against the
+clock of its budget, for a rising and a falling input, and the smallest early and largest
+late clock arrival at the registers as clock-tree-path arcs on ``core_clk`` and
+``apb_clk``. VDD and VSS are ``pg_pin``\ s, with a voltage map of 0.63, 0.70 and 0.77 V at
+SS, TT and FF.
+
+The top reads the models as follows:
+
+- The OCV is inside the arcs, so the top derates its own cells and wires but not the
+  block: after its own ``set_timing_derate``, it sets ``-cell_delay`` to 1.0, early and late,
+  on ``[get_lib_cells */roia]``.
+- Clock-to-output counts from the clock pin with no driving cell, so the top's tree arrival
+  at the pin is added once. The clock pins carry their load (8.87 fF on ``core_clk`` at
+  SS).
+- The setup and hold requirements count from the port's first load pin, so the top's
+  driver and wire up to the pin are added by the top. They are scalars measured with the
+  input slew of ``BUFx2_ASAP7_75t_R``, and each carries 2 ps for the difference between the
+  driver's delay into the lumped pin capacitance and into the block's extracted port net.
+- Output pins carry no capacitance, because the arcs already count the block's side of the
+  net and OpenSTA adds a driving pin's capacitance to the load.
+- The reset pins get the setup and hold of their synchronizers' first stage in their own
+  clock domain. The SDC's 1,000 ps maximum delay and the hold false path from the reset pins
+  have no place in Liberty, so the top keeps its own constraint on them.
+- ``scan_en`` (held at 0) and the 14 APB inputs that the register map ignores have no arcs.
+
+``make check-views`` times every port at each corner twice under the same port conditions,
+taken from the functional SDC view alone (its clocks, uncertainty, input drivers, 5 fF
+loads and case analysis, with zero external delay against each budget's clock): once on the
+block (netlist, extracted parasitics, derates) and once on a one-instance wrapper of the two
+models. A model slack above the block's fails, and so does one more than 10 ps below it. In
+the run recorded in ``runs/views.rst`` all 1,396 slacks of each corner passed, the outputs
+within 0.001 ps and the inputs at most 1.93 ps pessimistic on setup and 3.09 ps on hold.
+
 Resets
 ------
 
@@ -574,6 +674,10 @@ commands below. The clock report needs one session for each corner::
      - ``scripts/clock_report.tcl`` (lines ``CLOCK``, ``PORTS``, ``SCAN_EN``)
    * - Slack, clock arrival and slew, SRAM power, supply drop
      - the sign-off run of ``make signoff`` (figures and items in its ``report.json``)
+   * - Timing models against the block
+     - ``make check-views`` (``check_views_*.log`` in the build's log folder)
+   * - Supply joins and drop at the pins of a two-instance top
+     - ``make check-top``
    * - Standard-cell power and ratios, scan shift
      - ``make own-checks``, which ``make signoff`` runs first
    * - Chain lengths

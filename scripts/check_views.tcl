@@ -1,9 +1,4 @@
 # Timing models of roia at one corner against the block's own STA, port by port
-#
-# SIDE=block times the final netlist with its extracted parasitics and the 5% OCV and
-# writes each port's slacks. SIDE=model times a wrapper of the early and late models
-# under the same port conditions and compares. A model slack above the block's is
-# optimistic, and one more than 10 ps below it is too pessimistic.
 
 set views $::env(VIEWS)
 set pvt $::env(PVT)
@@ -74,7 +69,7 @@ proc port_slacks {port_clocks} {
   return $slacks
 }
 
-# block side
+# block side: final netlist, extracted parasitics and the derates
 if {$side eq "block"} {
   foreach master {fakeram7_256x32 fakeram_256x64} {
     read_liberty $platform_dir/lib/NLDM/$master.lib
@@ -188,7 +183,8 @@ file delete $netlist_path
 link_design roia_wrapper
 set slacks [port_slacks [apply_port_conditions $records model]]
 
-# comparison
+# A model slack above the block's is optimistic, and one more than the limit below it is
+# too pessimistic. The figures are rounded outward when written, so no tolerance is needed.
 if {![file exists $table]} {
   fail "no block slacks in $table"
   verdict
