@@ -54,9 +54,6 @@ if [ -z "$activity" ]; then
         [ -s "$file" ] || fail "setup: $file missing"
     done
 else
-    # The outputs below are cleared first, so they must not hold the inputs.
-    [ ! -d "$out" ] || [ "$(cd "$activity" 2> /dev/null && pwd -P)" != "$(cd "$out" && pwd -P)" ] \
-        || fail "setup: ACTIVITY is the output directory $out"
     for run in "${runs[@]}"; do
         for file in events.log activity.vcd; do
             [ -s "$activity/$run/$file" ] || fail "setup: $activity/$run/$file missing or empty"
@@ -85,7 +82,15 @@ else
 fi
 echo "database   $odb"
 echo "parasitics $parasitics"
-rm -rf "$out/sim" "${runs[@]/#/$out/}"
+# ACTIVITY may be this folder, so its runs keep their inputs and lose only the power
+# results.
+if [ -z "$activity" ]; then
+    rm -rf "$out/sim" "${runs[@]/#/$out/}"
+else
+    for run in "${runs[@]}"; do
+        rm -f "$out/$run/power.log" "$out/$run/instances.tsv"
+    done
+fi
 mkdir -p "$out/sim"
 
 if [ -z "$activity" ]; then

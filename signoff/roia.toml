@@ -234,13 +234,14 @@ needs = ["$build/views/roia_SS_early.lib", "$build/views/roia_SS_late.lib", "$bu
 # faults of the top supply check and of the power-ratio bar
 [[fault]]
 name = "vss_pins_on_m8"
-build = "python3 tests/cases/faults/vss_pins_on_m8.py views/roia.lef $build/check_top/roia.lef"
-command = "LEF=$build/check_top/roia.lef SIGNOFF_CSV=runs/signoff.csv VDD_SHARE_PCT=0.81 VSS_SHARE_PCT=0.91 env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 REPORTS=$build/reports THREADS=1 openroad -no_init -exit scripts/check_top.tcl"
+build = "python3 tests/cases/faults/vss_pins_on_m8.py views/roia.lef $build/views/roia.lef"
+command = "LEF=$build/views/roia.lef SIGNOFF_CSV=runs/signoff.csv VDD_SHARE_PCT=0.81 VSS_SHARE_PCT=0.91 env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 REPORTS=$build/reports THREADS=1 openroad -no_init -exit scripts/check_top.tcl"
 says = "VSS grid does not reach every instance"
+needs = ["$build/views/roia.lef"]
 
 [[fault]]
 name = "gated_clocks_toggle_at_idle"
-build = "python3 tests/cases/faults/toggle_gated_clocks.py build/power $build/gated_clocks_activity"
-command = "ACTIVITY=$build/gated_clocks_activity NETLIST=$build/results/final.v ODB=$build/results/final.odb SPEF=$build/results/final.spef THREADS=1 scripts/power_ratio.sh"
+build = "python3 tests/cases/faults/toggle_gated_clocks.py build/power build/power"
+command = "ACTIVITY=build/power NETLIST=$build/results/final.v ODB=$build/results/final.odb SPEF=$build/results/final.spef THREADS=1 scripts/power_ratio.sh"
 says = "POWER FAIL idle ratio"
 needs = ["$build/results/final.v", "$build/results/final.odb", "$build/results/final.spef", "build/power/workload/events.log", "build/power/workload/activity.vcd", "build/power/quarter/events.log", "build/power/quarter/activity.vcd", "build/power/idle/events.log", "build/power/idle/activity.vcd"]

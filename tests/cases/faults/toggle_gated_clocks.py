@@ -15,8 +15,9 @@ for run in runs:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             sys.exit("%s missing or empty" % path)
 
-# untouched copies
-for run in runs:
+# untouched copies, unless the idle activity is damaged in place
+in_place = os.path.realpath(source_dir) == os.path.realpath(out_dir)
+for run in runs if not in_place else ():
     os.makedirs(os.path.join(out_dir, run), exist_ok=True)
     shutil.copyfile(os.path.join(source_dir, run, "events.log"), os.path.join(out_dir, run, "events.log"))
     if run != "idle":
