@@ -100,6 +100,35 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
      - 0 (DRC deck)
      - 4,888.6 cells
 
+   * - `release 1.1`_, first ``make signoff`` from a clean checkout (two faults not runnable clean)
+     - 906c0ae
+     - sign-off
+     - +14.4
+     - 0
+     - +8.2 (SS), +8.6 (FF)
+     - 0
+     - 0 (DRC deck)
+     - 4,888.6 cells
+   * - `release 1.1`_, second ``make signoff`` on the same build
+     - 3a5acdf
+     - sign-off
+     - +14.4
+     - 0
+     - +8.2 (SS), +8.6 (FF)
+     - 0
+     - 0 (DRC deck)
+     - 4,888.6 cells
+   * - `release 1.1`_, ``signoff run --release``
+     - 3a5acdf
+     - sign-off
+     - +14.4
+     - 0
+     - +8.2 (SS), +8.6 (FF)
+     - 0
+     - 0 (DRC deck)
+     - 4,888.6 cells
+
+.. _release 1.1: release.rst
 .. _sizing: sizing.rst
 .. _clock tree: clock_tree.rst
 .. _signed-off run: signoff.rst
@@ -107,7 +136,8 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 .. _closure run: closure.rst
 .. _release run: release.rst
 
-``power.rst`` records the standard-cell power of the idle, quarter-load and full-load runs and
+``views.rst`` records how the 1.1 timing models and the top's supply joins were made and
+checked. ``power.rst`` records the standard-cell power of the idle, quarter-load and full-load runs and
 the SRAM estimate, and ``worst_paths.rst`` the worst setup and hold paths of the signed-off
 layout, with what limits each.
 

@@ -44,7 +44,8 @@ requirements and the clock insertion at the registers. Three traps showed on the
   Each input figure now carries 2 ps.
 
 Figures are rounded outward to 0.1 fs. ``make check-views`` then passed at every corner,
-1,396 slacks each, with the largest pessimism of each kind as follows.
+1,396 slacks each, with the largest pessimism of each kind as follows. The release 1.1
+build (``release.rst``) gave the same figures and byte-identical models.
 
 .. list-table::
    :header-rows: 1

@@ -8,18 +8,31 @@ batches of eight on a 64-bit stream. It is one flat block, top module `roia`, on
 
 ![Routed block: SRAMs dark grey, registers coloured by unit, other cells light blue](runs/roia_routed.png)
 
-## Release 1.0
+## Releases
+
+**Release 1.1 is the layout of release 1.0 with new hand-off views, signed off at commit
+3a5acdf.** It adds an early and a late Liberty model per corner with the 5% OCV inside and
+supply `pg_pin`s, checked port by port against the block's own STA (`make check-views`),
+and a stock top-level supply connection checked in a two-instance top (`make check-top`).
+`make signoff` from a clean checkout of commit 906c0ae, with an empty build folder,
+rebuilt the block to GDS (final DEF and netlist byte-identical to release 1.0's) and wrote
+views byte-identical to the committed ones, but two new faults could not run on a clean
+copy. With that fixed in commit 3a5acdf (fault scripts and the power script's `ACTIVITY`
+setting only), a second `make signoff` on the same build gave **SIGNOFF PASS** (31
+passed, 19 faults), and the release bars (`make release`) gave **SIGNOFF PASS** (31 passed) on that
+build. The run records are `runs/views.rst` and `runs/release.rst`; later commits change
+only records and documents.
 
 **Release 1.0 is the layout built from commit 8011aa8.** `make signoff` from a clean
 checkout of that commit, with an empty build folder, rebuilt the block from synthesis to
 GDS, ran the project's own checks and wrote the hand-off views, and the whole sign-off run
-gave **SIGNOFF PASS** (31 passed, with the die-area goal, the 16 faults, the committed
-views and the record judged). The release bars (`make release`, `signoff run --release`)
-gave **SIGNOFF PASS** on the same build. Both are recorded in `runs/closure.rst` and
-`runs/release.rst`, and `runs/signoff.csv` holds the closure run's figures. Later commits
-change only records and documents. The RTL is frozen at commit 7188666; the only RTL edit
-since is an assertion in `roia_window_banks`, which synthesis ignores, and the synthesized
-netlist is byte-identical to the frozen one. Nothing is on a pending list.
+gave **SIGNOFF PASS** (31 passed). The release bars gave **SIGNOFF PASS** on the same
+build (`runs/closure.rst`, `runs/release.rst`). Release 1.0 stays buildable from its
+commit; its Liberty models hold the late clock-to-output arcs only and no OCV.
+
+The RTL is frozen at commit 7188666; the only RTL edit since is an assertion in
+`roia_window_banks`, which synthesis ignores, and the synthesized netlist is
+byte-identical to the frozen one. Nothing is on a pending list.
 
 Figures that rest on the SRAMs' typical-only models (SRAM timing, power and IR drop) are
 estimates.
@@ -27,7 +40,8 @@ estimates.
 ## Targets
 
 Figures at SS (0.63 V, 100 C) with 5% OCV, from the closure run of commit 8011aa8
-(`runs/closure.rst`), unless the run column says otherwise.
+(`runs/closure.rst`), unless the run column says otherwise. The release 1.1 sign-off run of
+commit 3a5acdf gave the same figures (`runs/release.rst`).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
@@ -52,7 +66,7 @@ Figures at SS (0.63 V, 100 C) with 5% OCV, from the closure run of commit 8011aa
 | Routing layers | signals M1 to M7, M8 and M9 power | no signal wire above M7 | sign-off `routing`, `scripts/check_floorplan.tcl` | met |
 | Scan | full scan, chains 0 to 6 `core_clk`, 7 `apb_clk` | 3,871 flops on 8 chains, every chain flushed | `scripts/scan_shift.sh` | met |
 | Mutants | 85% of 30, 70% of 20 in control logic | 93% (28), 95% (19) | sign-off `mutants` | met |
-| Own checks seen to fail | every own check and CI condition | 16 faults, each caught with its own message | sign-off `faults` | met |
+| Own checks seen to fail | every own check and CI condition | 19 faults, each caught with its own message | sign-off `faults` | met |
 
 The three power figures for the hand-off (standard cells, SS, extracted parasitics, from
 `scripts/power_ratio.sh` in the closure run): full load 11.36 mW (`test=workload`), quarter
@@ -66,21 +80,31 @@ while the block is idle, so SRAM power does not fall with the load (`runs/power.
 (`roia.gds`), the abstract LEF (`roia.lef`), the final netlist (`roia.v`), the SPEF of each
 corner (`roia_SS.spef`, `roia_TT.spef`, `roia_FF.spef`, equal because the kit has one set of
 RC rules), the SDC of each mode (`roia_func.sdc`, `roia_shift.sdc`, standalone with resolved
-values) and the Liberty model at SS, TT and FF (`roia_SS.lib` and so on), each corner in
-an OpenROAD session of its own and written without the clock ports' driving cell. The LEF
-and the three Liberty files are committed in `views/`, and sign-off's `rebuilt` check
-compares them with the ones just built. `make check-views` reads each Liberty in OpenSTA
-and checks its ports and its clock-to-output and setup figures against the port budgets.
+values) and an early and a late Liberty model at SS, TT and FF (`roia_SS_early.lib`,
+`roia_SS_late.lib` and so on), measured on the block's own STA with the 5% OCV, one corner
+a session, without the clock ports' driving cell. The LEF, the six Liberty models and the
+two SDC views are committed in `views/`, and sign-off's `rebuilt` check compares them with
+the ones just built. `make check-views` times every port on the block and through the
+models under the same port conditions and fails where a model is optimistic or more than
+10 ps pessimistic. `make check-top` joins the supply of two instances in a top built with
+stock `pdngen` commands and holds the drop at their pins to the top's share.
 `doc/integration.rst` is the integration note for the NPU top.
 
 ## Open items
 
-- The block's M9 supply pins end 2.151 um inside the outline at the north and south edges.
-  A stock top-level grid on M8 and M9 ended its straps short of them in a trial top, so the
-  top must draw the joins itself and check them (`doc/integration.rst`, section Supply).
+- The top joins the block's M9 supply pins from Pad through V9 (`make check-top`). The
+  platform's KLayout layer map has no Pad layer, so a top must add one to stream its Pad
+  straps, and the kit gives Pad and V9 no resistance, so `check-top` assumes M9's and V8's.
+  PSM draws each instance's current through one node, so the drop that `check-top` reads at
+  the pins (0.31% VDD, 0.73% VSS) is a model figure, and nothing above the Pad straps is in
+  it. The block's M9 pins still end 2.151 um inside the outline; a top grid on M9 alone
+  cannot reach them (`runs/views.rst`).
 - The abstract LEF obstructs M1 to M8, not only M1 to M7, because the block's own supply
-  straps are on M8. The Liberty models have only the late clock-to-output arc of each
-  output and no OCV derates, and list VDD and VSS as plain pins.
+  straps are on M8.
+- The Liberty models were compared with the block at the SDC's port conditions (a BUFx2 on
+  each input, 5 fF on each output); input requirements are scalars, and each carries 2 ps
+  for the lumped pin capacitance. The reset pins' 1,000 ps maximum delay is not in the
+  models. No top with two instances was timed flat against the models.
 - The grant-to-write latency check and the idle clock-gate check run in `tb/rtl_checks.sh`,
   bound into the RTL, and not inside sign-off's bench runs: sign-off's design rule keeps the
   bench at the ports, because the same bench runs on netlists. `make test` and
@@ -90,11 +114,11 @@ and checks its ports and its clock-to-output and setup figures against the port 
   within the specification. The arguments are in `tb/README.rst`.
 - The window banks' assertion compares only enables known to be high, since that module has
   no reset input; an X on a bank enable after reset is left to the four-state run.
-- The power-ratio fault (an idle run that never idles) is caught by the script's idle-window
-  guard, not by the 15% bar.
 - The worst setup path is the lane 1 operand-isolation enable, which drives 60 gates
   (`runs/worst_paths.rst`); duplicating its register would give margin but was not needed.
 - `LANE_CHANNELS` = 2 was run only in unit-level scratch benches, not by the top bench.
+- The SRAM clock pins hang on the free-running `core_clk`, so SRAM power (an estimate)
+  does not fall in idle.
 
 ## Using it
 
@@ -104,9 +128,10 @@ KLayout, Python 3, and the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: `signoff run --only lock,design,bench,coverage,mutants`, the RTL checks, the model self-test, the four-state reset run, the flow to placement with its checks, the scan shift simulation and cell checks on the placed block, and `signoff run --early` on the placed database |
+| `make test` | The CI test: `signoff run --only lock,design,bench,coverage,mutants`, the RTL checks, the model self-test, the four-state reset run, the flow to placement with its checks, the scan shift simulation and cell checks on the placed block, `signoff run --early` on the placed database, and the two-instance supply check of the committed LEF |
 | `make` | Synthesis to the final database and GDS |
 | `make views` | The hand-off views above |
+| `make check-views`, `make check-top` | The models against the block's STA at each corner; the supply of two instances in a stock top |
 | `make signoff` | The project's own checks and the views on the final layout, then the whole sign-off run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make release` | The release bars of sign-off on a build that has passed `make signoff` |
 | `make pin-report`, `make clock-report` | Pins, outline and supply pins; clock insertion and skew at SS, TT and FF |
