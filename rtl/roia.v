@@ -97,6 +97,7 @@ module roia #(
     wire [7:0]  bank_rd_ce;
     wire [63:0] bank_rd_addr;
     wire [255:0] bank_rd_data;
+    wire [7:0]  bank_rd_fresh;
 
     // box queue to stepper
     wire        head_valid;
@@ -212,13 +213,15 @@ module roia #(
 
     roia_window_banks u_window_banks (
         .clk      (core_clk),
+        .scan_en  (scan_en),
         .wr_en    (bank_wr_en),
         .wr_parity(bank_wr_parity),
         .wr_addr  (bank_wr_addr),
         .wr_data  (bank_wr_data),
         .rd_ce    (bank_rd_ce),
         .rd_addr  (bank_rd_addr),
-        .rd_data  (bank_rd_data)
+        .rd_data  (bank_rd_data),
+        .rd_fresh (bank_rd_fresh)
     );
 
     roia_box_queue u_box_queue (
@@ -303,6 +306,7 @@ module roia #(
         .bank_rd_ce   (bank_rd_ce),
         .bank_rd_addr (bank_rd_addr),
         .bank_rd_data (bank_rd_data),
+        .bank_rd_fresh(bank_rd_fresh),
         .win_release  (win_release),
         .evt_replay   (evt_replay),
         .bin_valid    (bin_valid),

@@ -14,6 +14,7 @@ module roia_gather_read #(
     input  [7:0]                  fy,
     input  [TAG_WIDTH-1:0]        tag,
     input  [255:0]                bank_rd_data,
+    input  [7:0]                  bank_rd_fresh,
     output reg                    issue_valid,
     output reg                    read_valid,
     output reg                    corner_valid,
@@ -152,5 +153,25 @@ module roia_gather_read #(
             end
         end
     endgenerate
+
+    // Every corner that is kept comes from a bank clocked with its chip enable at the last
+    // edge, since a gated bank holds its old word. Sampled mid-cycle on this lane's clock,
+    // which ticked at that edge to load read_valid.
+    wire [2:0] bank_of [0:3];
+
+    assign bank_of[0] = {read_row_odd, read_column};
+    assign bank_of[1] = {read_row_odd, read_column_right};
+    assign bank_of[2] = {~read_row_odd, read_column};
+    assign bank_of[3] = {~read_row_odd, read_column_right};
+
+    always @(negedge clk) begin
+        if (!rst && read_valid) begin
+            for (int k = 0; k < 4; k++) begin
+                if (read_present[k]) begin
+                    assert (bank_rd_fresh[bank_of[k]] === 1'b1);
+                end
+            end
+        end
+    end
 
 endmodule

@@ -28,6 +28,7 @@ module roia_interpolate #(
     output [7:0]   bank_rd_ce,
     output [63:0]  bank_rd_addr,
     input  [255:0] bank_rd_data,
+    input  [7:0]   bank_rd_fresh,
 
     output         win_release,
     output         evt_replay,
@@ -93,6 +94,7 @@ module roia_interpolate #(
         .bank_rd_ce    (bank_rd_ce),
         .bank_rd_addr  (bank_rd_addr),
         .bank_rd_data  (bank_rd_data),
+        .bank_rd_fresh (bank_rd_fresh),
         .win_release   (win_release),
         .evt_replay    (evt_replay),
         .lane0_valid   (lane0_valid),

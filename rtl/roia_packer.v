@@ -215,23 +215,29 @@ module roia_packer (
         end
     end
 
-    // batch buffers, on the ungated clock
+    // batch buffers, each behind its own gate
+    wire [1:0] read_fresh;
+
     roia_sram_256x64 u_buffer_0 (
-        .clk  (clk),
-        .ce   (write_enable[0] | read_enable[0]),
-        .we   (write_enable[0]),
-        .addr (write_enable[0] ? write_address : drain_word),
-        .wdata(write_data),
-        .rdata(read_data_0)
+        .clk        (clk),
+        .scan_en    (scan_en),
+        .ce         (write_enable[0] | read_enable[0]),
+        .we         (write_enable[0]),
+        .addr       (write_enable[0] ? write_address : drain_word),
+        .wdata      (write_data),
+        .rdata      (read_data_0),
+        .rdata_fresh(read_fresh[0])
     );
 
     roia_sram_256x64 u_buffer_1 (
-        .clk  (clk),
-        .ce   (write_enable[1] | read_enable[1]),
-        .we   (write_enable[1]),
-        .addr (write_enable[1] ? write_address : drain_word),
-        .wdata(write_data),
-        .rdata(read_data_1)
+        .clk        (clk),
+        .scan_en    (scan_en),
+        .ce         (write_enable[1] | read_enable[1]),
+        .we         (write_enable[1]),
+        .addr       (write_enable[1] ? write_address : drain_word),
+        .wdata      (write_data),
+        .rdata      (read_data_1),
+        .rdata_fresh(read_fresh[1])
     );
 
     // output FIFO
@@ -280,6 +286,14 @@ module roia_packer (
             assert (!(tag_pending & bin_valid));
             assert (!(write_enable[0] & read_enable[0]));
             assert (!(write_enable[1] & read_enable[1]));
+        end
+    end
+
+    // A word in flight lands from the buffer that was clocked with its chip enable at the
+    // last edge. Sampled mid-cycle, after the gated registers have settled.
+    always @(negedge clk) begin
+        if (!rst && flight_valid && !flight_empty) begin
+            assert (read_fresh[flight_buffer] === 1'b1);
         end
     end
 

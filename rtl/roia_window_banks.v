@@ -2,6 +2,7 @@
 
 module roia_window_banks (
     input          clk,
+    input          scan_en,
 
     input          wr_en,
     input          wr_parity,
@@ -10,7 +11,8 @@ module roia_window_banks (
 
     input  [7:0]   rd_ce,
     input  [63:0]  rd_addr,
-    output [255:0] rd_data
+    output [255:0] rd_data,
+    output [7:0]   rd_fresh
 );
 
     genvar bank;
@@ -27,12 +29,14 @@ module roia_window_banks (
             assign addr = write ? wr_addr : rd_addr[8*bank+7:8*bank];
 
             roia_sram_256x32 u_bank (
-                .clk  (clk),
-                .ce   (rd_ce[bank] | write),
-                .we   (write),
-                .addr (addr),
-                .wdata(wr_data[32*PIXEL+31:32*PIXEL]),
-                .rdata(rd_data[32*bank+31:32*bank])
+                .clk        (clk),
+                .scan_en    (scan_en),
+                .ce         (rd_ce[bank] | write),
+                .we         (write),
+                .addr       (addr),
+                .wdata      (wr_data[32*PIXEL+31:32*PIXEL]),
+                .rdata      (rd_data[32*bank+31:32*bank]),
+                .rdata_fresh(rd_fresh[bank])
             );
 
             // Reads and writes never meet on a bank. The banks have no reset input, and

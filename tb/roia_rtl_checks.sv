@@ -22,6 +22,10 @@ package roia_rtl_checks;
     // set for a core_clk cycle in which every unit clock gate must stay shut
     bit idle = 1'b0;
 
+    // SRAM clock gates found, and their edges
+    int     macro_gates = 0;
+    longint macro_edges = 0;
+
 endpackage
 
 // Bin grants, from the gather's request register
@@ -173,6 +177,57 @@ module roia_gate_monitor (
 
 endmodule
 
+// One SRAM's clock behind its gate. An edge must come only with the chip enable that the gate
+// latched in the low phase before it, or with scan_en, so a macro is shut from the cycle after
+// its last access. Counted, so that a run without all ten gates fails.
+module roia_macro_gate_monitor (
+    input clk,
+    input macro_clk,
+    input ce,
+    input scan_en
+);
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    import roia_rtl_checks::*;
+
+    logic opened = 1'b0;
+
+    initial begin
+        macro_gates++;
+    end
+
+    always @(negedge clk) begin
+        opened = (ce === 1'b1) || (scan_en === 1'b1);
+    end
+
+    always @(posedge macro_clk) begin
+        macro_edges++;
+        if (!opened) begin
+            $error("SRAM clock edge without its chip enable in %m");
+        end
+        if (idle) begin
+            $error("SRAM clock gate passed an edge while the block is idle in %m");
+        end
+    end
+
+endmodule
+
+// Prints the SRAM gate count once
+module roia_macro_gate_count;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    import roia_rtl_checks::*;
+
+    final begin
+        $display("RTL CHECK macro gates: %0d gates, %0d edges", macro_gates, macro_edges);
+    end
+
+endmodule
+
 bind roia_gather roia_grant_monitor #(
     .LANE_CHANNELS(LANE_CHANNELS)
 ) u_grant_monitor (
@@ -203,3 +258,19 @@ bind roia_tb roia_idle_monitor u_idle_monitor (
     .quiet     (quiet_watch),
     .apb_select(apb_psel)
 );
+
+bind roia_sram_256x32 roia_macro_gate_monitor u_macro_gate_monitor (
+    .clk      (clk),
+    .macro_clk(macro_clk),
+    .ce       (ce),
+    .scan_en  (scan_en)
+);
+
+bind roia_sram_256x64 roia_macro_gate_monitor u_macro_gate_monitor (
+    .clk      (clk),
+    .macro_clk(macro_clk),
+    .ce       (ce),
+    .scan_en  (scan_en)
+);
+
+bind roia_tb roia_macro_gate_count u_macro_gate_count ();

@@ -90,8 +90,11 @@ for plusargs in "${runs[@]}"; do
     fi
     bins="$(sed -n 's/^RTL CHECK latency: \([0-9]*\) bins .*/\1/p' "$log")"
     idle="$(sed -n 's/^RTL CHECK idle: \([0-9]*\) cycles .*/\1/p' "$log")"
-    [ -n "$bins" ] && [ -n "$idle" ] || fail "$name: the bound checks printed no result, log $log"
-    echo "$name: $bins bins, $idle idle cycles"
+    macro_gates="$(sed -n 's/^RTL CHECK macro gates: \([0-9]*\) gates, \([0-9]*\) edges$/\1/p' "$log")"
+    macro_edges="$(sed -n 's/^RTL CHECK macro gates: \([0-9]*\) gates, \([0-9]*\) edges$/\2/p' "$log")"
+    [ -n "$bins" ] && [ -n "$idle" ] && [ -n "$macro_gates" ] || fail "$name: the bound checks printed no result, log $log"
+    [ "$macro_gates" -eq 10 ] || fail "$name: $macro_gates SRAM clock gates watched, the design has 10"
+    echo "$name: $bins bins, $idle idle cycles, $macro_edges SRAM clock edges"
     bins_total=$((bins_total + bins))
     idle_total=$((idle_total + idle))
 done
@@ -99,4 +102,4 @@ done
 [ "$bins_total" -gt 0 ] || fail "no bin was written in any run"
 [ "$idle_total" -gt 0 ] || fail "no run held the block idle"
 latency="$(sed -n 's/^RTL CHECK latency: [0-9]* bins written \([0-9]*\) cycles .*/\1/p' "$log")"
-echo "RTL CHECKS PASS: ${#runs[@]} runs, $bins_total bins written $latency cycles after the grant of their last sample, $idle_total idle cycles with every unit clock gate shut"
+echo "RTL CHECKS PASS: ${#runs[@]} runs, $bins_total bins written $latency cycles after the grant of their last sample, $idle_total idle cycles with every unit clock gate and the 10 SRAM clock gates shut, every SRAM clock edge with its chip enable"
