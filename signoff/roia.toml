@@ -143,6 +143,13 @@ says = "u_box_queue has 65 flops on a free clock"
 needs = ["$build/results/final.odb"]
 
 [[fault]]
+name = "sram_pin_on_tap"
+build = "ODB=$build/results/final.odb openroad -no_init -exit tests/cases/faults/sram_pin_on_tap.tcl"
+command = "ODB=$build/results/final.odb env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 RESULTS=$build/results REPORTS=$build/reports SDC=constraints/roia_func.sdc THREADS=1 openroad -no_init -exit scripts/check_cells.tcl"
+says = "SRAM clock pins behind their own gate: 9 of 10"
+needs = ["$build/results/final.odb"]
+
+[[fault]]
 name = "slvt_over_limit"
 build = "ODB=$build/results/5_place.odb openroad -no_init -exit tests/cases/faults/slvt_swap.tcl"
 command = "ODB=$build/results/5_place.odb env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 RESULTS=$build/results REPORTS=$build/reports SDC=constraints/roia_func.sdc THREADS=1 openroad -no_init -exit scripts/check_cells.tcl"
@@ -153,6 +160,13 @@ needs = ["$build/results/5_place.odb"]
 patch = "tests/cases/faults/busy_idle_run.patch"
 command = "NETLIST=$build/results/final.v ODB=$build/results/final.odb SPEF=$build/results/final.spef THREADS=1 scripts/power_ratio.sh"
 says = "POWER FAIL idle: window of"
+needs = ["$build/results/final.v", "$build/results/final.odb", "$build/results/final.spef"]
+
+[[fault]]
+name = "sram_gates_tied_open"
+build = "python3 tests/cases/faults/tie_sram_gates.py $build/results/final.v"
+command = "NETLIST=$build/results/final.v ODB=$build/results/final.odb SPEF=$build/results/final.spef THREADS=1 scripts/power_ratio.sh"
+says = "POWER FAIL block idle ratio"
 needs = ["$build/results/final.v", "$build/results/final.odb", "$build/results/final.spef"]
 
 [[fault]]
@@ -195,6 +209,24 @@ name = "latency_stage"
 patch = "tests/cases/faults/latency_stage.patch"
 command = "bash tb/rtl_checks.sh"
 says = "grant-to-write latency"
+
+[[fault]]
+name = "free_bank_clock"
+patch = "tests/cases/faults/free_bank_clock.patch"
+command = "bash tb/rtl_checks.sh"
+says = "SRAM clock edge without its chip enable"
+
+[[fault]]
+name = "stale_bank_read"
+patch = "tests/cases/faults/stale_bank_read.patch"
+command = "bash tb/rtl_checks.sh"
+says = "Assertion failed in roia_tb.dut.u_interpolate.u_gather.u_read1"
+
+[[fault]]
+name = "stale_buffer_read"
+patch = "tests/cases/faults/stale_buffer_read.patch"
+command = "bash tb/rtl_checks.sh"
+says = "Assertion failed in roia_tb.dut.u_packer"
 
 # committed hand-off views
 [[rebuilt]]

@@ -193,18 +193,21 @@ module roia_macro_gate_monitor (
     import roia_rtl_checks::*;
 
     logic opened = 1'b0;
+    logic started = 1'b0;
 
     initial begin
         macro_gates++;
     end
 
+    // The gate's latch may pass the very first edge on its start-up value.
     always @(negedge clk) begin
         opened = (ce === 1'b1) || (scan_en === 1'b1);
+        started = 1'b1;
     end
 
     always @(posedge macro_clk) begin
         macro_edges++;
-        if (!opened) begin
+        if (started && !opened) begin
             $error("SRAM clock edge without its chip enable in %m");
         end
         if (idle) begin
