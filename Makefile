@@ -59,9 +59,9 @@ $(eval $(call stamp,floorplan,flow/floorplan.tcl flow/outline.tcl $(tcl_common) 
 $(eval $(call stamp,pdn,flow/pdn.tcl $(tcl_common) $(FUNC_SDC) $(results)/2_floorplan.odb,$(FLOW_HOME) $(THREADS)))
 $(eval $(call stamp,scan,flow/scan.tcl $(tcl_common) $(FUNC_SDC) $(results)/3_pdn.odb,$(FLOW_HOME) $(THREADS)))
 $(eval $(call stamp,place,flow/place.tcl $(tcl_common) $(FUNC_SDC) $(results)/4_scan.odb,$(FLOW_HOME) $(THREADS)))
-$(eval $(call stamp,cts,flow/cts.tcl $(tcl_common) $(FUNC_SDC) $(results)/5_place.odb,$(FLOW_HOME) $(THREADS)))
+$(eval $(call stamp,cts,flow/cts.tcl flow/sram_clocks.tcl $(tcl_common) $(FUNC_SDC) $(results)/5_place.odb,$(FLOW_HOME) $(THREADS)))
 $(eval $(call stamp,route,flow/route.tcl $(tcl_common) $(FUNC_SDC) $(results)/6_cts.odb,$(FLOW_HOME) $(THREADS)))
-$(eval $(call stamp,eco,flow/eco.tcl $(tcl_common) $(FUNC_SDC) $(results)/6_route.odb $(results)/6_route.spef,$(FLOW_HOME) $(THREADS)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/sram_clocks.tcl $(tcl_common) $(FUNC_SDC) $(results)/6_route.odb $(results)/6_route.spef,$(FLOW_HOME) $(THREADS)))
 $(eval $(call stamp,final,flow/final.tcl $(tcl_common) $(FUNC_SDC) $(results)/7_eco.odb,$(FLOW_HOME) $(THREADS) $(gds_files)))
 
 # synthesis in ORFS; the SDC is copied along, its period comes from design.json
@@ -209,8 +209,8 @@ pin-report: $(results)/final.gds
 clock-report: $(results)/final.gds
 	@for corner in SS TT FF; do \
 	  $(call run,clock-report-$$corner,clock_report_$$corner,ODB=$(results)/final.odb SPEF=$(results)/final.spef \
-	    CORNER=$$corner $(openroad) scripts/clock_report.tcl); \
-	  grep -E '^(CLOCK|PORTS|SCAN_EN) ' $(logs)/clock_report_$$corner.log; \
+	    CORNER=$$corner REFERENCE=runs/clock_macros_1.1.txt $(openroad) scripts/clock_report.tcl); \
+	  grep -E '^(CLOCK|MACRO|GATE|PORTS|SCAN_EN) ' $(logs)/clock_report_$$corner.log; \
 	done
 
 own-checks: $(results)/final.gds four-state model-test rtl-checks check-views check-top

@@ -5,7 +5,7 @@ The plan was reviewed twice before the RTL was written, each time by reading it 
 the requirements and working concrete cases through it. Each row below is a case that
 failed on the plan, with its fix and the test or run that covers it. All were rated
 major; none stopped the work. Rows 1 to 8 come from the first review, rows 9 to 12 from
-the second.
+the second. The change plan of release 1.2 had a review of its own, in the last section.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +123,54 @@ the second.
      - After each core reset, ``feat_ready`` stays low until the first whole configuration
        image has reached the core copy.
      - Bench run ``reset_core`` (window sent in the first allowed cycle after the reset)
+
+Release 1.2: SRAM clock gating
+------------------------------
+
+The plan to gate each SRAM's clock with its own chip enable was read against the
+requirements and the signed-off layout of release 1.1, for ordinary operation, limits and
+mode changes, and the budgets. Three cases failed on it; the plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - The clock tree stage takes each macro clock pin off its net and reads the net's
+       port to find the clock. Behind a gate that net is the gate's output and has no
+       port, so the stage stops; patched to find ``core_clk``, it hangs the macro pin on a
+       free-running tap net and the gate drives nothing. The layout then has 0 of 10
+       macros gated while the RTL has 10.
+     - blocker
+     - ``flow/cts.tcl`` takes the gate's clock pin, not the macro's, off the tree, and
+       hooks it to the early tap afterwards. The gate's output stays on the macro through
+       the pin buffer.
+     - ``scripts/check_cells.tcl`` traces every macro clock pin of the routed layout back
+       to its own wrapper's gate (10 of 10); fault ``sram_pin_on_tap`` hangs one pin on its
+       tap net and fails it
+   * - 14
+     - The plan balanced the macro pins with the registers. Release 1.1 clocks them 70 to
+       160 ps early because the macro inputs need about 50 ps of hold: at FF, with a macro
+       at the register mean, the gather's ``address_reg`` through one mux changes about
+       35 ps after the edge against 58 ps of hold, and the loader's and packer's write
+       data fail alike. The trials of release 1.1 with balanced hook-ups cost 2,400 to
+       4,400 hold buffers. The gate alone adds about 85 ps at SS.
+     - major
+     - The early branch is kept, with the gate in it, and each macro pin keeps its release
+       1.1 latency: the stage picks the tap whose arrival, with the branch's own delay,
+       gives that latency at SS and FF.
+     - ``make clock-report`` (each macro pin's latency at SS and FF against release 1.1);
+       hold at the macro pins at FF in sign-off ``slack``
+   * - 15
+     - An ICGx2 driving the 25 fF macro clock pin gives about 100 ps of slew at TT (160 ps
+       at SS) against the 60 ps clock-pin limit, and repair never resizes ``ICG*`` cells.
+     - major
+     - A BUFx12 stays between the gate output and the macro pin, and its delay is counted
+       in the branch.
+     - Sign-off ``clocks``; the clock report's slew at the macro pins
+

@@ -258,6 +258,44 @@ reach ``scan_out`` straight from a possibly metastable flop. The scan flops have
 QN, so each chain inverts at every flop. The stitched scan outputs replace the RTL's
 tie-low cells.
 
+Clock tree
+~~~~~~~~~~
+
+``flow/cts.tcl`` builds the register tree with BUFx12 and BUFx8 (LVT) on M5 wire
+parasitics, then hangs the SRAM clocks on it. The macro inputs need about 50 ps of hold,
+so the macros are clocked ahead of the registers: in release 1.1 each macro pin arrived
+140 to 202 ps at SS against a register mean of 292 ps (final layout). A macro at the
+register mean would cost thousands of hold buffers at its address and write-data pins,
+and the read path (macro clock to read data, crossbar, zero forcing, corner registers)
+lives on that lead.
+
+Each SRAM's clock is a branch of its own: a net of the ungated tree (the tap), the
+macro's gate, and a BUFx12 beside the macro's clock pin. The tree builder would balance
+the gates against the registers behind the other gates, so the stage takes the SRAM
+gates' clock pins off the tree for the build. Afterwards each gate is placed beside its
+tap's driver and hooked to the tap, so that the long wire hangs on the gate's output and
+not on the tree, and the BUFx12 drives the pin's 25 fF, which an ICGx2 alone would slow to
+about 100 ps at TT. The gate takes the place of release 1.1's buffer at the tap, because
+the tree has no net early enough to add the gate's delay to that buffer's for the
+earliest banks.
+
+Each branch must give its pin the latency it had in release 1.1 at both corners, within
+10 ps. The stage holds the release 1.1 latencies of this stage (placement parasitics,
+midway between early and late) as targets, hooks each gate first to the nearest tap
+early enough by a guessed branch delay, and then measures every branch and moves each
+one that misses its targets by more than 4 ps to the tap within 20 um more of wire that
+comes nearest, up to three rounds. The estimate here is only a guide, because placement
+parasitics overstate the gate's long wire by 10 to 60 ps at SS. The ECO stage therefore
+measures each macro pin on the extracted parasitics against its routed release 1.1
+latency (``flow/sram_clocks.tcl``) and gives each pin buffer that leaves its pin more
+than 3 ps off at SS or FF the size, from BUFx4f to BUFx24, that comes nearest with the
+pin's slew at SS under 60 ps. The sizes span about 16 ps at SS and 6 ps at FF.
+
+``make clock-report`` gives each macro pin's latency and slew of the final layout against
+release 1.1 (``runs/clock_macros_1.1.txt``, written by the same report), and the gating
+check at each SRAM gate's enable. The trials that led here are in the run record of
+release 1.2's closure.
+
 Checks
 ~~~~~~
 

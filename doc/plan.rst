@@ -169,13 +169,37 @@ Memories
      - Batch buffers
 
 Both are single-port with one chip enable and one write enable, with every pin on the
-left edge on M4. They sit behind ``roia_sram_256x32`` and ``roia_sram_256x64``. Their
-Liberty is typical only, so timing derates them by 10% and every figure that rests on
-them (read path, macro power, IR drop) is an estimate. The kit's simulation model ORs a
-write into the old word, so we simulate with our own models, which write plainly and
-return X after a cycle without chip enable. Reads and writes never meet on one macro:
-a window is written only while no box of the previous window can still read, and a batch
-buffer drains only once every crop in it is complete.
+left edge on M4. They sit behind ``roia_sram_256x32`` and ``roia_sram_256x64``, each of
+which also holds the macro's clock gate (see Power intent). Their Liberty is typical only,
+so timing derates them by 10% and every figure that rests on them (read path, macro power,
+IR drop) is an estimate. The kit's simulation model ORs a write into the old word, so we
+simulate with our own models, which write plainly and return X after a clock edge without
+chip enable. Reads and writes never meet on one macro: a window is written only while no
+box of the previous window can still read, and a batch buffer drains only once every crop
+in it is complete.
+
+Each macro's chip enable comes from registered state, so it is known early in the cycle
+and can also enable the macro's clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Chip enable
+     - Made from
+   * - Window banks
+     - ``rd_ce[bank] | write``
+     - the gather's bank enable register (end of cycle G), and the loader's ``wr_en``
+       register ANDed with the row parity
+   * - Batch buffers
+     - ``write_enable | read_enable``
+     - ``bin_valid``, ``tag_pending``, ``drain_active``, ``drain_word`` against the used
+       slot count, and the output FIFO's room
+
+With the gate shut a macro sees no edge and keeps its last word, so its model's X no
+longer marks a read that was never requested. The gather's read pipelines and the packer's
+drain therefore assert that they take a macro's data only in the cycle after an edge with
+that macro's chip enable high.
 
 Clocks and resets
 -----------------
@@ -195,6 +219,10 @@ Clocks and resets
      - 10 ns
      - 10 ns
      - APB registers and their halves of the crossings
+
+The SRAM clocks are ``core_clk`` through each macro's own gate. They lead the registers
+on purpose, because the macro inputs need about 50 ps of hold; how the tree keeps that
+lead with the gate in the branch is in Mindelo-ROIA implementation flow.
 
 The clocks are asynchronous. Three handshakes cross between them, each a four-phase
 request and acknowledge through two-flop synchronizers (``roia_sync_bit``): the
@@ -223,6 +251,26 @@ run on the free clocks. Operand isolation forces each idle lane's weights to zer
 its registered valid; its pixel registers are behind the lane's gate and hold still. The
 grant feeds only the first stage's enables, so the gating is not on the replay loop.
 
+Each SRAM macro has a gate of its own, inside its wrapper, enabled by the macro's chip
+enable and opened by ``scan_en`` like every other gate. The macros' Liberty charges every
+clock edge the same energy, with or without chip enable, so in release 1.1, where the
+macro clocks ran free, their 28.2 mW did not move with the load, and the block as a whole
+drew 74% of its full-load power in idle and 81% at quarter load (standard cells and SRAM
+Liberty, estimates). Every chip enable is a register output, or a few gates after one,
+that its unit clears before its own gate closes, so a macro's gate is shut from the cycle
+after its last access and through idle. The gate's enable is not ORed with the reset: the
+macros have no reset, and the enable registers are cleared during ``core_rst_n``, so the
+macros see no edge until their first access after reset. In scan shift ``scan_en`` holds
+the gates open and the macros see the shift clock, their contents undefined afterwards
+as before. No stage, register or port is added, so the latency stays 7 cycles and the
+throughput 98 cycles a crop.
+
+We expected from the access rates (estimates on the typical SRAM Liberty): idle about
+2.5 mW, 7% of full load (standard cells and 1.29 mW of SRAM leakage), quarter load about
+31%, and full load about 36 mW on the same basis, 3.3 mW below release 1.1, because the
+batch buffers are enabled in 39% of the workload's cycles while the window banks are read
+nearly every cycle. The measured figures are in the power run record.
+
 Sizing
 ------
 
@@ -247,4 +295,5 @@ RTL freeze
 The RTL is frozen at the layout that signed off. The outline is fixed at a die of
 165.564 x 105.84 um and a core of 161.244 x 101.52 um (52.6% utilization of the first
 synthesis, aspect 1.588). From here on every RTL change names its reason: a report, a
-review finding or a failing test.
+review finding or a failing test. Release 1.2 changes the RTL once, for the SRAM clock
+gates, because the power run record showed the macro clocks running free in idle.

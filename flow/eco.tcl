@@ -5,18 +5,45 @@ read_db $results/6_route.odb
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 read_spef -corner slow $results/6_route.spef
 read_spef -corner fast $results/6_route.spef
 report_stage 7_eco_found
+
+# SRAM clock pins against their release 1.1 latency, on extracted parasitics
+source [file join $flow_dir sram_clocks.tcl]
+set sram_trim_tolerance 3
+set sram_trim_buffers {BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set sram_trim_slew 60
+
+proc sram_clock_error {pin} {
+  set latency [clock_arrival $pin]
+  lassign [release_latency [$pin getInst]] target_slow target_fast
+  return [expr {max(abs([dict get $latency slow] - $target_slow), abs([dict get $latency fast] - $target_fast))}]
+}
+
+set sram_pins {}
+set sram_trims 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend sram_pins $pin
+    if {[sram_clock_error $pin] > $sram_trim_tolerance} {
+      incr sram_trims
+    }
+  }
+}
 
 # what is left
 set setup_slack [expr {min([sta::worst_slack_scene [sta::find_scene slow] max], [sta::worst_slack_scene [sta::find_scene fast] max])}]
 set hold_slack [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-set found [format "setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout violations" \
-  [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $electrical]
+set found [format "setup %.1f ps, hold %.1f ps, %d slew, capacitance or fanout violations, %d SRAM clock pins off release 1.1" \
+  [expr {$setup_slack * 1e12}] [expr {$hold_slack * 1e12}] $electrical $sram_trims]
 
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+# Sign-off read hold at FF up to 2.4 ps below this stage's figure on the first release
+# 1.2 layout, so a hold slack under the repair margin is mended here too.
+if {$setup_slack >= 0 && $hold_slack * 1e12 >= $hold_margin && $electrical == 0 && $sram_trims == 0} {
   set done "nothing to repair"
 } else {
   # Only new and resized cells may move, and every net whose pins moved or
@@ -31,6 +58,34 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
   }
   remove_fillers
   global_route -start_incremental
+
+  # Each SRAM pin buffer that leaves its pin more than sram_trim_tolerance off release
+  # 1.1 at SS or FF takes the size that comes nearest, within the pin's slew limit.
+  foreach pin $sram_pins {
+    set error [sram_clock_error $pin]
+    if {$error <= $sram_trim_tolerance} continue
+    set buffer ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [[$iterm getInst] getName]
+      }
+    }
+    set pin_name [get_pins [[$pin getInst] getName]/clk]
+    set best [[[$block findInst $buffer] getMaster] getName]
+    set best_error $error
+    foreach size $sram_trim_buffers {
+      replace_cell $buffer ${size}_ASAP7_75t_L
+      set trial [sram_clock_error $pin]
+      if {[get_property $pin_name slew_max] <= $sram_trim_slew && $trial < $best_error - 0.5} {
+        set best ${size}_ASAP7_75t_L
+        set best_error $trial
+      }
+    }
+    replace_cell $buffer $best
+    puts [format "SRAM clock trim: %s %.1f ps off release 1.1, %s %s, %.1f ps off" \
+      [[$pin getInst] getName] $error $buffer $best $best_error]
+  }
+
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
@@ -80,7 +135,32 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
   }
   global_route -end_incremental
   file delete $reports/7_eco_drc.rpt
-  detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+
+  # The router can stop with DRT-1231 on a pin of an untouched net that has lost its
+  # access point. Those nets are routed again from scratch, and the router run again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1} message]
+    set route_log [utl::redirectStringEnd]
+    puts $route_log
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt > 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
+      error "detailed route: $message"
+    }
+    global_route -start_incremental
+    foreach {line name} $pins {
+      regexp {^(.*)/([^/]+)$} $name -> inst_name term_name
+      set iterm [[$block findInst $inst_name] findITerm $term_name]
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "routing [$net getName] again, for the access point of $name"
+      incr rerouted
+    }
+    global_route -end_incremental
+  }
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
@@ -100,8 +180,13 @@ write_spef $results/7_eco.spef
 read_spef -corner slow $results/7_eco.spef
 read_spef -corner fast $results/7_eco.spef
 report_stage 7_eco_result
+set sram_result {}
+foreach pin $sram_pins {
+  lappend sram_result [format "SRAM clock %s %.1f ps off release 1.1" [[$pin getInst] getName] [sram_clock_error $pin]]
+}
 set out [open $reports/7_eco.txt w]
 puts $out "found: $found"
 puts $out "ECO: $done"
+puts $out [join $sram_result \n]
 close $out
 puts [exec cat $reports/7_eco.txt]

@@ -23,7 +23,6 @@ set place_density 0.65
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set sram_clock_buffer BUFx12_ASAP7_75t_L
-set sram_clock_lead 150
 set setup_margin 10
 set hold_margin 10
 

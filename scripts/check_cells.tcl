@@ -1,4 +1,4 @@
-# SLVT share and clock-gated flops of a database (ODB), against the specification's targets
+# SLVT share, clock-gated flops and gated SRAM clocks of a database (ODB), against the specification's targets
 
 set odb $::env(ODB)
 set slvt_limit 28.0
@@ -47,7 +47,7 @@ proc clock_source {iterm} {
     }
     set master [[$driver getInst] getMaster]
     if {[string match ICG* [$master getName]]} {
-      return gate
+      return [list gate [[$driver getInst] getName]]
     }
     if {![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
       return [$master getName]
@@ -75,7 +75,7 @@ foreach inst [$block getInsts] {
     error "flop [$inst getName] ([$master getName]) has no CLK pin"
   }
   incr flops
-  if {[clock_source $clock_pin] eq "gate"} {
+  if {[lindex [clock_source $clock_pin] 0] eq "gate"} {
     incr gated
   } else {
     lappend ungated [$inst getName]
@@ -108,7 +108,32 @@ foreach name $ungated {
   }
 }
 
+# Each SRAM clock pin must trace back to the output of its own wrapper's gate, and never
+# to a free-running net of the tree.
+set macros 0
+set macro_gated 0
+set macro_free {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr macros
+  set name [$inst getName]
+  lassign [clock_source [$inst findITerm clk]] kind gate
+  set wrapper [join [lrange [split $name .] 0 end-1] .]
+  if {$kind eq "gate" && $gate eq "$wrapper.u_gate.u_icg"} {
+    incr macro_gated
+  } else {
+    lappend macro_free "$name ([string trim "$kind $gate"])"
+  }
+}
+puts [format "FIGURE sram_clocks_gated %d of %d" $macro_gated $macros]
+
 set failed 0
+if {$macros != 10 || $macro_gated != $macros} {
+  puts "FAIL SRAM clock pins behind their own gate: $macro_gated of $macros, first [lindex [lsort $macro_free] 0]"
+  set failed 1
+}
 dict for {unit names} $stray {
   puts "FAIL $unit has [llength $names] flops on a free clock, first [lindex [lsort $names] 0]"
   set failed 1
@@ -124,4 +149,4 @@ if {$gated_pct < $gated_floor} {
 if {$failed} {
   exit 1
 }
-puts "PASS slvt_pct, gated_flops_pct and free-clock flops"
+puts "PASS slvt_pct, gated_flops_pct, free-clock flops and gated SRAM clocks"

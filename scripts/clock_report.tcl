@@ -1,4 +1,4 @@
-# Clock latency and skew, port slack and scan_en delay of the final layout at one corner; settings ODB, SPEF, CORNER, SDC, PLATFORM_DIR, THREADS
+# Clock latency and skew, SRAM clock pins, port slack and scan_en delay of the final layout at one corner; settings ODB, SPEF, CORNER, SDC, PLATFORM_DIR, THREADS, REFERENCE
 
 set platform_dir $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
@@ -76,6 +76,7 @@ if {![regexp {Found 0 partially unannotated drivers} $log] || [llength $bare] > 
 # so that the 5% derates drop out. Clock gates are no sinks and are left out.
 sta::worst_slack_cmd max
 set latencies {}
+set macro_pins {}
 set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -107,6 +108,9 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   dict for {clock values} $times {
     set mid [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
     dict lappend latencies [list $clock $kind] $mid
+    if {$kind eq "SRAMs"} {
+      dict set macro_pins [get_full_name $pin] $mid
+    }
   }
 }
 if {[llength $unclocked] > 0} {
@@ -128,6 +132,59 @@ foreach key [lsort [dict keys $latencies]] {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   puts [format "CLOCK %-8s %-4s %-5s %5d %8.1f %8.1f %8.1f %8.1f" $clock $corner $kind [llength $values] \
     [expr {$low * 1e12}] [expr {$mean * 1e12}] [expr {$high * 1e12}] [expr {($high - $low) * 1e12}]]
+}
+
+# SRAM clock pins: latency, rising slew, and what drives the pin buffer, against the
+# lines of an earlier report in REFERENCE, if given
+set reference {}
+if {[info exists ::env(REFERENCE)] && $::env(REFERENCE) ne ""} {
+  set file [open $::env(REFERENCE)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^MACRO (\S+) (\S+) ([-0-9.]+) ps, slew ([-0-9.]+) ps} $line -> name reference_corner latency slew]} {
+      dict set reference $name $reference_corner [list $latency $slew]
+    }
+  }
+  close $file
+  if {[dict size $reference] == 0} {
+    error "no MACRO line in $::env(REFERENCE)"
+  }
+}
+dict for {name latency} $macro_pins {
+  set pin [get_pins $name]
+  set slew [get_property $pin slew_max_rise]
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set feed [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $buffer]/A]] -filter "direction == output"]
+  set line [format "MACRO %s %s %.1f ps, slew %.1f ps, fed by %s" $name $corner [expr {$latency * 1e12}] $slew \
+    [get_property [get_cells -of_objects $feed] ref_name]]
+  if {[dict exists $reference $name $corner]} {
+    lassign [dict get $reference $name $corner] old_latency old_slew
+    append line [format ", %+.1f ps against %.1f" [expr {$latency * 1e12 - $old_latency}] $old_latency]
+  } elseif {[dict size $reference] > 0} {
+    error "$name at $corner is not in $::env(REFERENCE)"
+  }
+  puts $line
+}
+
+# Gating check at each SRAM gate's enable, with the start of its worst setup path
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^(u_window_banks\.g_bank\[\d\]\.u_bank|u_packer\.u_buffer_\d)\.u_gate\.u_icg$} $name]} {
+    continue
+  }
+  set enable [get_pins [string map {[ \\[ ] \\]} $name]/ENA]
+  set line "GATE $name $corner"
+  foreach {side check} {max setup min hold} {
+    set ends [find_timing_paths -to $enable -path_delay $side -group_path_count 1]
+    if {[llength $ends] == 0} {
+      error "no $check check at $name/ENA"
+    }
+    set end [lindex $ends 0]
+    append line [format " %s %.1f ps" $check [get_property $end slack]]
+    if {$check eq "setup"} {
+      append line " from [get_full_name [get_property $end startpoint]]"
+    }
+  }
+  puts $line
 }
 
 # Worst slack of the paths from each interface's inputs and to its outputs in

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Idle and quarter-load standard-cell power against full load at SS; settings NETLIST, ODB, SPEF, FLOW_HOME, THREADS, ACTIVITY
+# Idle and quarter-load power against full load at SS, of the standard cells and of the block with its SRAMs; settings NETLIST, ODB, SPEF, FLOW_HOME, THREADS, ACTIVITY
 set -euo pipefail
 
 fail() {
@@ -32,6 +32,9 @@ models=(tb/models/ICGx2_ASAP7_75t_L.v tb/models/fakeram7_256x32.v tb/models/fake
 runs=(workload quarter idle)
 idle_limit=15
 quarter_limit=40
+block_idle_limit=15
+block_quarter_limit=40
+sram_macros=10
 period_ns=1.0
 quarter_cycles=392
 
@@ -249,23 +252,47 @@ for run in "${runs[@]}"; do
     statuses[$run]=0
     wait "${pids[$run]}" || statuses[$run]=$?
 done
-declare -A cells_mw annotated_pct
+declare -A cells_mw annotated_pct sram_dynamic_mw sram_leakage_mw block_mw
 for run in "${runs[@]}"; do
+    log="$out/$run/power.log"
     status="${statuses[$run]}"
-    [ "$status" -ne 124 ] || fail "$run: OpenROAD timed out, log $out/$run/power.log"
-    if [ "$status" -ne 0 ] || grep -qE '^(\[ERROR|Error:)' "$out/$run/power.log"; then
-        tail -n 20 "$out/$run/power.log"
-        fail "$run: OpenROAD failed, log $out/$run/power.log"
+    [ "$status" -ne 124 ] || fail "$run: OpenROAD timed out, log $log"
+    if [ "$status" -ne 0 ] || grep -qE '^(\[ERROR|Error:)' "$log"; then
+        tail -n 20 "$log"
+        fail "$run: OpenROAD failed, log $log"
     fi
-    cells_mw[$run]="$(awk '$1 == "POWER" && $2 == "cells" { print $4 }' "$out/$run/power.log")"
-    annotated_pct[$run]="$(awk '$1 == "POWER" && $2 == "annotated" { print $4 }' "$out/$run/power.log")"
-    [ -n "${cells_mw[$run]}" ] && [ -n "${annotated_pct[$run]}" ] || fail "$run: no power figures, log $out/$run/power.log"
+    cells_mw[$run]="$(awk '$1 == "POWER" && $2 == "cells" { print $4 }' "$log")"
+    annotated_pct[$run]="$(awk '$1 == "POWER" && $2 == "annotated" { print $4 }' "$log")"
+    [ -n "${cells_mw[$run]}" ] && [ -n "${annotated_pct[$run]}" ] || fail "$run: no power figures, log $log"
+
+    # SRAM macros
+    macro_mw="$(awk '$1 == "POWER" && $2 == "design" && $6 == "macro_mw" { print $7 }' "$log")"
+    [ -n "$macro_mw" ] || fail "$run: no macro power figure, log $log"
+    lines="$(grep -c '^POWER sram ' "$log" || true)"
+    [ "$lines" -eq 1 ] || fail "$run: $lines SRAM power lines instead of one, log $log"
+    count=""
+    read -r count dynamic leakage total < <(awk -v run="$run" '
+        $1 == "POWER" && $2 == "sram" {
+            number = "^[0-9]+[.][0-9]+$"
+            if (NF == 12 && $3 == run && $4 == "macros" && $5 ~ /^[0-9]+$/ && $6 == "dynamic" && $7 ~ number &&
+                $8 == "leakage" && $9 ~ number && $10 == "total" && $11 ~ number && $12 == "mW")
+                print $5, $7, $9, $11
+        }' "$log") || true
+    [ -n "$count" ] || fail "$run: SRAM power line not parsed: $(grep '^POWER sram ' "$log")"
+    [ "$count" -eq "$sram_macros" ] || fail "$run: $count SRAM macros found, expected $sram_macros, log $log"
+    # The standard cells are the design less its macro group, so the SRAMs must be all of
+    # that group, or the block total would count some power twice or not at all.
+    awk -v sram="$total" -v macro="$macro_mw" 'BEGIN { exit !(sram - macro < 0.001 && macro - sram < 0.001) }' \
+        || fail "$run: SRAM power $total mW is not the macro group's $macro_mw mW, log $log"
+    sram_dynamic_mw[$run]="$dynamic"
+    sram_leakage_mw[$run]="$leakage"
+    block_mw[$run]="$(awk -v cells="${cells_mw[$run]}" -v sram="$total" 'BEGIN { printf "%.4f", cells + sram }')"
 done
 echo "power: $SECONDS s"
 
 # results
 for run in "${runs[@]}"; do
-    grep -E '^POWER (annotated|design|cells|group) ' "$out/$run/power.log"
+    grep -E '^POWER (annotated|design|cells|sram|group) ' "$out/$run/power.log"
     awk -v share="${annotated_pct[$run]}" 'BEGIN { exit !(share >= 90) }' \
         || fail "$run: activity annotates ${annotated_pct[$run]} % of the pins, under 90 %"
 done
@@ -282,18 +309,33 @@ idle_ratio="$(awk -v part="${cells_mw[idle]}" -v full="${cells_mw[workload]}" 'B
 quarter_ratio="$(awk -v part="${cells_mw[quarter]}" -v full="${cells_mw[workload]}" 'BEGIN { printf "%.2f", 100 * part / full }')"
 echo "FIGURE idle_ratio_pct $idle_ratio$mark"
 echo "FIGURE quarter_ratio_pct $quarter_ratio$mark"
+
+# The SRAMs have only a typical Liberty view, so every figure with them is an estimate.
+for run in "${runs[@]}"; do
+    echo "FIGURE sram_dynamic_${run}_mw ${sram_dynamic_mw[$run]} estimate"
+    echo "FIGURE sram_leakage_${run}_mw ${sram_leakage_mw[$run]} estimate"
+    echo "FIGURE block_${run}_mw ${block_mw[$run]} estimate"
+done
+awk -v full="${block_mw[workload]}" 'BEGIN { exit !(full > 0) }' || fail "full-load block power is not positive"
+block_idle_ratio="$(awk -v part="${block_mw[idle]}" -v full="${block_mw[workload]}" 'BEGIN { printf "%.2f", 100 * part / full }')"
+block_quarter_ratio="$(awk -v part="${block_mw[quarter]}" -v full="${block_mw[workload]}" 'BEGIN { printf "%.2f", 100 * part / full }')"
+echo "FIGURE block_idle_ratio_pct $block_idle_ratio estimate"
+echo "FIGURE block_quarter_ratio_pct $block_quarter_ratio estimate"
 echo
-printf '%-8s %-14s %-22s %12s %10s %8s\n' run bench window_ns standard_mw annotated ratio
+printf '%-8s %-14s %-22s %12s %10s %8s %16s %16s %10s %12s\n' run bench window_ns standard_mw annotated ratio \
+    sram_dynamic_mw sram_leakage_mw block_mw block_ratio
 for run in "${runs[@]}"; do
     case "$run" in
-        idle) ratio="$idle_ratio %" ;;
-        quarter) ratio="$quarter_ratio %" ;;
-        *) ratio="" ;;
+        idle) ratio="$idle_ratio %"; block_ratio="$block_idle_ratio %" ;;
+        quarter) ratio="$quarter_ratio %"; block_ratio="$block_quarter_ratio %" ;;
+        *) ratio=""; block_ratio="" ;;
     esac
     window_ns="$(awk -v from="${from_ns[$run]}" -v to="${to_ns[$run]}" 'BEGIN { printf "%.1f-%.1f", from, to }')"
-    printf '%-8s %-14s %-22s %12s %9s%% %8s\n' "$run" "test=$run" "$window_ns" \
-        "${cells_mw[$run]}" "${annotated_pct[$run]}" "$ratio"
+    printf '%-8s %-14s %-22s %12s %9s%% %8s %16s %16s %10s %12s\n' "$run" "test=$run" "$window_ns" \
+        "${cells_mw[$run]}" "${annotated_pct[$run]}" "$ratio" \
+        "${sram_dynamic_mw[$run]}" "${sram_leakage_mw[$run]}" "${block_mw[$run]}" "$block_ratio"
 done
+echo "SRAM and block columns are estimates on the typical-only SRAM Liberty."
 
 verdict=0
 if ! awk -v ratio="$idle_ratio" -v limit="$idle_limit" 'BEGIN { exit !(ratio <= limit) }'; then
@@ -304,5 +346,13 @@ if ! awk -v ratio="$quarter_ratio" -v limit="$quarter_limit" 'BEGIN { exit !(rat
     echo "POWER FAIL quarter ratio $quarter_ratio % (test=quarter over test=workload) above $quarter_limit %" >&2
     verdict=1
 fi
+if ! awk -v ratio="$block_idle_ratio" -v limit="$block_idle_limit" 'BEGIN { exit !(ratio <= limit) }'; then
+    echo "POWER FAIL block idle ratio $block_idle_ratio % (standard cells and SRAM Liberty, test=idle over test=workload, estimate) above $block_idle_limit %" >&2
+    verdict=1
+fi
+if ! awk -v ratio="$block_quarter_ratio" -v limit="$block_quarter_limit" 'BEGIN { exit !(ratio <= limit) }'; then
+    echo "POWER FAIL block quarter ratio $block_quarter_ratio % (standard cells and SRAM Liberty, test=quarter over test=workload, estimate) above $block_quarter_limit %" >&2
+    verdict=1
+fi
 [ "$verdict" -eq 0 ] || exit 1
-echo "POWER PASS"
+echo "POWER PASS standard cells${mark:+ (estimate)}: idle $idle_ratio %, quarter $quarter_ratio %; block with SRAM Liberty (estimate): idle $block_idle_ratio %, quarter $block_quarter_ratio %"

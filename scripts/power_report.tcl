@@ -1,4 +1,4 @@
-# Standard-cell power of one run's activity at SS; settings ODB, SPEF, VCD, RUN, SDC, PLATFORM_DIR, THREADS, OUT
+# Standard-cell power at SS and SRAM Liberty power of one run's activity; settings ODB, SPEF, VCD, RUN, SDC, PLATFORM_DIR, THREADS, OUT
 
 set platform_dir $::env(PLATFORM_DIR)
 set run $::env(RUN)
@@ -143,3 +143,12 @@ foreach row [lsort -real -decreasing -index 5 $rows] {
   puts [format "POWER %s %s %-16s %6d cells  dynamic %.4f leakage %.4f total %.4f mW" \
     $by $run $name $count [expr {$internal + $switching}] $leakage $sum]
 }
+
+# SRAM macros on their typical Liberty
+if {[dict exists $sums "kind macro"]} {
+  lassign [dict get $sums "kind macro"] internal switching leakage sum count
+} else {
+  lassign {0 0 0 0 0} internal switching leakage sum count
+}
+puts [format "POWER sram %s macros %d dynamic %.4f leakage %.4f total %.4f mW" \
+  $run $count [expr {$internal + $switching}] $leakage $sum]
