@@ -5,7 +5,10 @@ Mindelo-ROIA (block and top module ``roia``) is the ROI-align crop resampler of 
 detection NPU. It is one flat ASAP7 block at 1.0 GHz with ten SRAM macros. The NPU top
 places two instances, one per detection cluster, from the hand-off views that ``make views``
 writes (GDS, abstract LEF, netlist, SPEF, SDC, and an early and a late Liberty model at SS,
-TT and FF). These are the views of release 1.1, whose layout is that of release 1.0.
+TT and FF). These are the views of release 1.2, whose layout gates each SRAM macro's clock
+with its own chip enable. The ports, pins, outline and supply pins are those of release 1.1;
+the timing models are new, measured on the release 1.2 layout. Layout figures below that
+name an earlier release are that release's.
 
 The layout figures here belong to the release 1.0 layout, built by ``make signoff`` from a clean
 checkout of commit 8011aa8 and signed off there (SIGNOFF PASS). They were first measured on
@@ -128,30 +131,16 @@ be taken from the abstract LEF or from the script's ``PIN`` lines.
      - 44.172
      - 50.508
    * -
-     - ``core_clk``
-     - 1
-     - 50.604
-     -
-   * -
      - ``scan_in[7:0]``, in bit order
      - 8
-     - 50.700
-     - 51.372
+     - 50.604
+     - 51.276
    * -
-     - ``scan_out[7:0]``, ``core_rst_n``, ``apb_rst_n``
-     - 10
-     - 82.284
-     - 83.148
-   * -
-     - ``scan_en``
-     - 1
-     - 83.244
-     -
-   * -
-     - ``apb_clk``
-     - 1
+     - ``scan_out[7:0]``, ``core_clk``, ``apb_clk``, ``core_rst_n``, ``apb_rst_n``,
+       ``scan_en``, interleaved
+     - 13
+     - 82.188
      - 83.340
-     -
    * - North
      - none
      -
@@ -160,6 +149,11 @@ be taken from the abstract LEF or from the script's ``PIN`` lines.
 
 The 14 APB inputs at the west end of the south edge are the byte-address bits and the
 write-data bits that the register map ignores. They connect to nothing inside the block.
+
+In release 1.2 the pin placer moved ``core_clk`` from 50.604 um, west of the scan inputs,
+to 82.668 um among the scan outputs. The scan inputs moved one track west, and the scan
+outputs, ``apb_clk``, ``core_rst_n`` and ``scan_en`` changed places within their group
+(20 pins in all). Every other pin is where it was in release 1.1.
 
 Keep-outs and routing over the block
 ------------------------------------
@@ -614,8 +608,9 @@ section Registers.
 Power
 -----
 
-Standard-cell power at SS with extracted parasitics, from ``scripts/power_ratio.sh`` in the
-closure run (run record Power of the signed-off layout):
+Power at SS with extracted parasitics on the release 1.2 layout, from
+``scripts/power_ratio.sh`` (run record Release 1.2 closure). The SRAM figures rest on the
+macros' typical-only Liberty and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -623,28 +618,40 @@ closure run (run record Power of the signed-off layout):
    * - Load
      - Bench run
      - Standard cells (mW)
-     - Share of full load
+     - SRAM dynamic (mW)
+     - SRAM leakage (mW)
+     - Block (mW)
+     - Block share of full load
      - Target
    * - Full load
      - ``test=workload``
-     - 11.36
+     - 11.51
+     - 21.70
+     - 1.29
+     - 34.50
      -
      -
    * - Quarter load
      - ``test=quarter``
-     - 4.04
-     - 35.57%
+     - 3.95
+     - 5.91
+     - 1.29
+     - 11.15
+     - 32.32% (standard cells alone 34.35%)
      - at most 40%
    * - Idle
      - ``test=idle``
-     - 1.19
-     - 10.49%
+     - 1.03
+     - 0.00
+     - 1.29
+     - 2.32
+     - 6.72% (standard cells alone 8.93%)
      - at most 15%
 
-Sign-off's ``power`` check gives 51.11 mW for the whole block at full load, 39.73 mW of it in
-the SRAMs (estimate). The SRAM clock pins hang on the free-running ``core_clk``, so SRAM
-power does not fall in idle, and an idle instance takes about 40 mW in all (estimate, see the
-run record). Two instances at full load take about 102 mW at SS (estimate).
+Each SRAM's clock is gated by its own chip enable, so an idle instance draws about 2.3 mW,
+against about 29 mW in release 1.1. Sign-off's ``power`` check gives 46.0 mW for the whole
+block at full load (51.1 mW in release 1.1), 34.5 mW of it in the SRAMs (estimate). Two
+instances at full load take about 92 mW at SS (estimate).
 
 Making the figures again
 ------------------------

@@ -10,69 +10,70 @@ batches of eight on a 64-bit stream. It is one flat block, top module `roia`, on
 
 ## Releases
 
+**Release 1.2 gates each SRAM macro's clock with its own chip enable.** Release 1.1's
+macro clocks ran free, and the macros' Liberty charges every edge, so the block drew 74%
+of its full-load power in idle. Each SRAM wrapper now holds a `roia_clock_gate` enabled
+by the macro's chip enable and opened by `scan_en`; no stage, register or port was added,
+so the latency stays 7 cycles and the throughput 98 cycles a crop. The layout is new,
+in the frozen outline. Its figures below come from the layout of commit 626ff46, built in
+the working area; the sign-off run from a clean checkout is not yet recorded, so release
+1.1 remains the signed-off release until it is.
+
 **Release 1.1 is the layout of release 1.0 with new hand-off views, signed off at commit
-3a5acdf.** It adds an early and a late Liberty model per corner with the 5% OCV inside and
-supply `pg_pin`s, checked port by port against the block's own STA (`make check-views`),
-and a stock top-level supply connection checked in a two-instance top (`make check-top`).
-`make signoff` from a clean checkout of commit 906c0ae, with an empty build folder,
-rebuilt the block to GDS (final DEF and netlist byte-identical to release 1.0's) and wrote
-views byte-identical to the committed ones, but two new faults could not run on a clean
-copy. With that fixed in commit 3a5acdf (fault scripts and the power script's `ACTIVITY`
-setting only), a second `make signoff` on the same build gave **SIGNOFF PASS** (31
-passed, 19 faults), and the release bars (`make release`) gave **SIGNOFF PASS** (31 passed) on that
-build. The run records are `runs/views.rst` and `runs/release.rst`; later commits change
-only records and documents.
+3a5acdf.** It added an early and a late Liberty model per corner with the 5% OCV inside
+and supply `pg_pin`s, `make check-views` and `make check-top` (`runs/views.rst`,
+`runs/release.rst`).
 
-**Release 1.0 is the layout built from commit 8011aa8.** `make signoff` from a clean
-checkout of that commit, with an empty build folder, rebuilt the block from synthesis to
-GDS, ran the project's own checks and wrote the hand-off views, and the whole sign-off run
-gave **SIGNOFF PASS** (31 passed). The release bars gave **SIGNOFF PASS** on the same
-build (`runs/closure.rst`, `runs/release.rst`). Release 1.0 stays buildable from its
-commit; its Liberty models hold the late clock-to-output arcs only and no OCV.
+**Release 1.0 is the layout built from commit 8011aa8**, signed off there
+(`runs/closure.rst`, `runs/release.rst`).
 
-The RTL is frozen at commit 7188666; the only RTL edit since is an assertion in
-`roia_window_banks`, which synthesis ignores, and the synthesized netlist is
-byte-identical to the frozen one. Nothing is on a pending list.
+Releases 1.0 and 1.1 stay buildable from their commits. Nothing is on a pending list.
 
 Figures that rest on the SRAMs' typical-only models (SRAM timing, power and IR drop) are
 estimates.
 
 ## Targets
 
-Figures at SS (0.63 V, 100 C) with 5% OCV, from the closure run of commit 8011aa8
-(`runs/closure.rst`), unless the run column says otherwise. The release 1.1 sign-off run of
-commit 3a5acdf gave the same figures (`runs/release.rst`).
+Figures at SS (0.63 V, 100 C) with 5% OCV, from the release 1.2 layout (`runs/closure_1.2.rst`,
+layout of commit 626ff46).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| `core_clk` | 1.0 GHz at SS | setup slack +14.4 ps | sign-off `slack` | met |
-| Hold | at SS and at FF | +8.2 ps at SS, +8.6 ps at FF | sign-off `slack` | met |
+| `core_clk` | 1.0 GHz at SS | setup slack +34.0 ps | sign-off `slack` | met |
+| Hold | at SS and at FF | +9.2 ps at SS, +8.5 ps at FF | sign-off `slack` | met |
 | `apb_clk` | 100 MHz | met with over 5 ns to spare | sign-off `slack` | met |
-| Scan shift mode | 100 MHz | setup +779 ps, hold +8.2 ps | sign-off `slack` | met |
+| Scan shift mode | 100 MHz | setup +766 ps, hold +8.5 ps | sign-off `slack` | met |
 | Port budgets | 500 ps feature, 450 ps descriptor, 400 ps crop, 4 ns APB | in the SDC, no violation | sign-off `sdc`, `slack` | met |
 | Uncertainty | 30 ps setup, 8 ps hold | in the SDC | sign-off `sdc` | met |
 | Die area | 17,523.0 to 17,523.3 um2 | 17,523.3 um2 (165.564 x 105.84 um) | sign-off `goals` | met |
-| Cells | at most 1.5 times the 70,000 planned | 32,135 logic cells (34,308 after synthesis) | sign-off `size` | met |
+| Cells | at most 1.5 times the 70,000 planned | 32,135 logic cells in release 1.1; not yet read for 1.2 | sign-off `size` | met |
 | Throughput | 98 cycles a crop | 98 | bench `test=workload` | met |
 | Grant to packer write | at most 10 cycles, exactly 7 at `LANE_CHANNELS` 4 | 7 for every bin of every run | `tb/rtl_checks.sh`, all eleven runs | met |
 | Conflict check, grant and replay | one cycle | RTL assertion: a replayed lane issues in the next cycle | every bench run | met |
-| SLVT share | at most 28% of cells | 13.09% | `scripts/check_cells.tcl` | met |
+| SLVT share | at most 28% of cells | 14.54% | `scripts/check_cells.tcl` | met |
 | Flops behind clock gates | at least 90%, and none ungated outside the synchronizers | 99.48% (20 synchronizer flops free) | `scripts/check_cells.tcl` | met |
-| Idle standard-cell power | at most 15% of full load | 10.49% (1.19 of 11.36 mW) | `scripts/power_ratio.sh`, `test=idle` | met, estimate |
-| Quarter-load standard-cell power | at most 40% of full load | 35.57% (4.04 of 11.36 mW) | `scripts/power_ratio.sh`, `test=quarter` | met, estimate |
-| Static IR drop | 2% per rail | 1.19% VDD, 1.09% VSS | sign-off `ir` | met, estimate |
+| SRAM clock pins behind their own gate | 10 of 10 | 10 of 10 | `scripts/check_cells.tcl` | met |
+| Idle standard-cell power | at most 15% of full load | 8.93% (1.03 of 11.51 mW) | `scripts/power_ratio.sh`, `test=idle` | met, estimate |
+| Quarter-load standard-cell power | at most 40% of full load | 34.35% (3.95 of 11.51 mW) | `scripts/power_ratio.sh`, `test=quarter` | met, estimate |
+| Idle block power, standard cells and SRAM Liberty | at most 15% of full load | 6.72% (2.32 of 34.50 mW) (74% in 1.1) | `scripts/power_ratio.sh`, `test=idle` | met, estimate |
+| Quarter-load block power, same basis | at most 40% of full load | 32.32% (11.15 of 34.50 mW) (81% in 1.1) | `scripts/power_ratio.sh`, `test=quarter` | met, estimate |
+| Full-load block power | not above 51.1 mW | 46.0 mW | sign-off `power` | met, estimate |
+| SRAM clock pin latency | within 10 ps of release 1.1 at SS and FF | 9 of 10 pins; `u_packer.u_buffer_0` +24.7 ps at SS, +9.9 ps at FF | `make clock-report` | open |
+| SRAM clock pin slew | under 60 ps at TT | 25.2 ps at most | `make clock-report` | met |
+| Static IR drop | 2% per rail | 1.12% VDD, 1.03% VSS | sign-off `ir` | met, estimate |
 | Outline | 1.6:1, 53% at first synthesis | 1.588, 52.27% (core 161.244 x 101.52 um) | `scripts/check_floorplan.tcl` | met |
 | Pins | west feature and descriptor, east crop, south APB, clocks, resets, scan; none north | as required | `scripts/check_floorplan.tcl` | met |
 | Routing layers | signals M1 to M7, M8 and M9 power | no signal wire above M7 | sign-off `routing`, `scripts/check_floorplan.tcl` | met |
 | Scan | full scan, chains 0 to 6 `core_clk`, 7 `apb_clk` | 3,871 flops on 8 chains, every chain flushed | `scripts/scan_shift.sh` | met |
 | Mutants | 85% of 30, 70% of 20 in control logic | 93% (28), 95% (19) | sign-off `mutants` | met |
-| Own checks seen to fail | every own check and CI condition | 19 faults, each caught with its own message | sign-off `faults` | met |
+| Own checks seen to fail | every own check and CI condition | 24 faults, each caught with its own message | sign-off `faults` | met |
 
-The three power figures for the hand-off (standard cells, SS, extracted parasitics, from
-`scripts/power_ratio.sh` in the closure run): full load 11.36 mW (`test=workload`), quarter
-load 4.04 mW (`test=quarter`) and idle 1.19 mW (`test=idle`). Sign-off's full-load figure
-with the SRAMs is 51.1 mW, 39.7 mW of it in the SRAMs (estimate). The SRAM clocks run free
-while the block is idle, so SRAM power does not fall with the load (`runs/power.rst`).
+The three power figures for the hand-off (SS, extracted parasitics, `scripts/power_ratio.sh`
+on the release 1.2 layout): standard cells 11.51 mW at full load (`test=workload`), 3.95 mW
+at quarter load (`test=quarter`) and 1.03 mW idle (`test=idle`); with the SRAMs' Liberty
+power, 34.50, 11.15 and 2.32 mW (estimates). Sign-off's full-load figure is 46.0 mW, 34.5 mW
+of it in the SRAMs (estimate). The plan expected about 7%, 31% and 36 mW on the basis of
+standard cells and SRAM Liberty; the layout gives 6.72%, 32.32% and 34.50 mW.
 
 ## Hand-off views
 
@@ -105,20 +106,29 @@ stock `pdngen` commands and holds the drop at their pins to the top's share.
   each input, 5 fF on each output); input requirements are scalars, and each carries 2 ps
   for the lumped pin capacitance. The reset pins' 1,000 ps maximum delay is not in the
   models. No top with two instances was timed flat against the models.
-- The grant-to-write latency check and the idle clock-gate check run in `tb/rtl_checks.sh`,
-  bound into the RTL, and not inside sign-off's bench runs: sign-off's design rule keeps the
-  bench at the ports, because the same bench runs on netlists. `make test` and
-  `make own-checks` run them.
-- Three mutants of the default draw survive (14, 18, 95). Mutant 14 is caught by the idle
+- `u_packer.u_buffer_0`'s clock pin is 24.7 ps later at SS (9.9 ps at FF) than in release
+  1.1, against a target of 10 ps; the other nine SRAM clock pins are within 9.2 ps. The ECO
+  stage sized its pin buffer for 2.9 ps, but routing the gate's 110 um wire again to the new
+  pin made it 22 ps slower. Sign-off timing passes with it, and the pin still leads the
+  registers by 68 ps at SS (`runs/closure_1.2.rst`).
+- The grant-to-write latency check, the idle clock-gate check and the SRAM clock gate check
+  run in `tb/rtl_checks.sh`, bound into the RTL, and not inside sign-off's bench runs:
+  sign-off's design rule keeps the bench at the ports, because the same bench runs on
+  netlists. `make test` and `make own-checks` run them. The capture assertions that replace
+  the SRAM models' X on a stale read are in the RTL and run in every bench run on the RTL.
+- Three mutants of the default draw survive (15, 18, 95). Mutant 15 is caught by the idle
   clock-gate check of `tb/rtl_checks.sh` but shows at no port; 18 and 95 show under no input
-  within the specification. The arguments are in `tb/README.rst`.
+  within the specification. Sign-off sets aside mutant 8 (a bank's read enable stuck at 1)
+  as a change to a RAM's idle pins; the idle clock-gate check catches it. The arguments are
+  in `tb/README.rst`.
 - The window banks' assertion compares only enables known to be high, since that module has
   no reset input; an X on a bank enable after reset is left to the four-state run.
-- The worst setup path is the lane 1 operand-isolation enable, which drives 60 gates
-  (`runs/worst_paths.rst`); duplicating its register would give margin but was not needed.
+- The worst setup path runs from `desc_valid` to the box queue's clock gate; the lane 1
+  operand-isolation enable (`runs/worst_paths.rst`, release 1.0) no longer limits, so its
+  register was not duplicated.
 - `LANE_CHANNELS` = 2 was run only in unit-level scratch benches, not by the top bench.
-- The SRAM clock pins hang on the free-running `core_clk`, so SRAM power (an estimate)
-  does not fall in idle.
+- The SRAM macros' power figures rest on their typical-only Liberty, which charges a
+  clock edge the same energy with or without chip enable.
 
 ## Using it
 
