@@ -291,6 +291,12 @@ latency (``flow/sram_clocks.tcl``) and gives each pin buffer that leaves its pin
 than 3 ps off at SS or FF the size, from BUFx4f to BUFx24, that comes nearest with the
 pin's slew at SS under 60 ps. The sizes span about 16 ps at SS and 6 ps at FF.
 
+On the release 1.2 layout (SS, extracted parasitics, midway between early and late) the
+taps arrive 63 to 108 ps after the clock pin, each gate with its wire takes 24 to 74 ps
+and each pin buffer 37 to 52 ps, so the macro pins arrive 149 to 227 ps after the edge,
+68 to 146 ps ahead of the registers' mean of 295 ps. At FF the same parts take 31 to 59,
+13 to 43 and 20 to 29 ps, and the pins lead the registers' mean of 171 ps by 46 to 94 ps.
+
 ``make clock-report`` gives each macro pin's latency and slew of the final layout against
 release 1.1 (``runs/clock_macros_1.1.txt``, written by the same report), and the gating
 check at each SRAM gate's enable. The trials that led here are in the run record of

@@ -216,6 +216,11 @@ which runs from ``flight_valid`` through the FIFO room and the empty-slot compar
      - 10 of 10
      - 10 of 10
 
+Trial 2's ECO stopped in detailed routing with "Pin u_interpolate.u_gather.u_read1.issue_fy[4]$_DFFE_PP_/SE
+does not have access point" (DRT-1231), on a net it had not touched. The ECO stage now
+routes the nets of such pins again from scratch and runs the router once more, up to
+three times; the adopted run did not need it, so that path is untried.
+
 Trial 1's hold of +0.2 ps at FF (``scan_in[5]`` to a scan input) was 2.4 ps below the flow's
 own figure, so the ECO stage now mends any hold slack under the repair margin.
 

@@ -128,6 +128,35 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
      - 0 (DRC deck)
      - 4,888.6 cells
 
+   * - `closure 1.2`_ trial 1, sign-off timing
+     - 86bf0a5 and the flow of 626ff46 without the ECO trim
+     - sign-off (timing, power, IR only)
+     - +35.7
+     - 0
+     - +0.2 (FF)
+     - 0
+     - not run
+     - 9,258
+   * - `closure 1.2`_ trial 2
+     - 86bf0a5, tap on the fast corner's corrected estimate
+     - route, flow's timing (ECO stopped with DRT-1231)
+     - +29.3
+     - 0
+     - +8.0 (FF)
+     - 0
+     - not run
+     - 9,258
+   * - `closure 1.2`_ adopted, sign-off timing
+     - 626ff46
+     - sign-off (timing, power, IR only)
+     - +34.0
+     - 0
+     - +9.2 (SS), +8.5 (FF)
+     - 0
+     - not run
+     - 9,260
+
+.. _closure 1.2: closure_1.2.rst
 .. _release 1.1: release.rst
 .. _sizing: sizing.rst
 .. _clock tree: clock_tree.rst
@@ -136,6 +165,7 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 .. _closure run: closure.rst
 .. _release run: release.rst
 
+``closure_1.2.rst`` records how the gated SRAM clock branch was built and trimmed.
 ``views.rst`` records how the 1.1 timing models and the top's supply joins were made and
 checked. ``power.rst`` records the standard-cell power of the idle, quarter-load and full-load runs and
 the SRAM estimate, and ``worst_paths.rst`` the worst setup and hold paths of the signed-off
