@@ -152,7 +152,8 @@ mode changes, and the budgets. Three cases failed on it; the plan was fixed for 
        the pin buffer.
      - ``scripts/check_cells.tcl`` traces every macro clock pin of the routed layout back
        to its own wrapper's gate (10 of 10); fault ``sram_pin_on_tap`` hangs one pin on its
-       tap net and fails it
+       tap net and fails it. Both passed in the release 1.2 sign-off run (run record
+       Releases, section Release 1.2)
    * - 14
      - The plan balanced the macro pins with the registers. Release 1.1 clocks them 70 to
        160 ps early because the macro inputs need about 50 ps of hold: at FF, with a macro
@@ -165,12 +166,15 @@ mode changes, and the budgets. Three cases failed on it; the plan was fixed for 
        1.1 latency: the stage picks the tap whose arrival, with the branch's own delay,
        gives that latency at SS and FF.
      - ``make clock-report`` (each macro pin's latency at SS and FF against release 1.1);
-       hold at the macro pins at FF in sign-off ``slack``
+       hold at the macro pins at FF in sign-off ``slack``. On the release 1.2 layout nine
+       pins are within 10 ps and ``u_packer.u_buffer_0`` is 24.7 ps late at SS, which stays
+       open; sign-off hold passed (run record Release 1.2 closure)
    * - 15
      - An ICGx2 driving the 25 fF macro clock pin gives about 100 ps of slew at TT (160 ps
        at SS) against the 60 ps clock-pin limit, and repair never resizes ``ICG*`` cells.
      - major
      - A BUFx12 stays between the gate output and the macro pin, and its delay is counted
        in the branch.
-     - Sign-off ``clocks``; the clock report's slew at the macro pins
+     - Sign-off ``clocks``; the clock report's slew at the macro pins, at most 25.2 ps at
+       TT on the release 1.2 layout (run record Release 1.2 closure)
 

@@ -234,7 +234,7 @@ with VDD.
 ``make check-top`` builds this top on the committed LEF with ``u_roia_0`` in R0 at
 (21.6, 21.6) um and ``u_roia_1`` in MY at (208.764, 21.6) um, checks both nets with
 ``check_power_grid`` and reads each instance's terminal voltage from ``analyze_power_grid``
-at the full-load power of 51.11 mW per instance (SS, 0.63 V, estimate). The placements
+at the full-load power of 46.01 mW per instance (SS, 0.63 V, estimate). The placements
 below were also tried, each passing ``check_power_grid`` on both nets.
 
 .. list-table::
@@ -244,15 +244,19 @@ below were also tried, each passing ``check_power_grid`` on both nets.
      - Space between the instances
      - VDD drop
      - VSS drop
-   * - R0 and MY
+   * - R0 and MY, at 46.01 mW (release 1.2)
+     - 21.6 um
+     - 1.75 mV (0.28%)
+     - 4.16 mV (0.66%)
+   * - R0 and MY, at 51.11 mW (release 1.1)
      - 0, 21.6 and 43.2 um
      - 1.95 mV (0.31%)
      - 4.62 mV (0.73%)
-   * - R0 and R0
+   * - R0 and R0, at 51.11 mW
      - 21.6 um
      - 1.95 mV (0.31%)
      - 4.62 mV (0.73%)
-   * - MX and R180
+   * - MX and R180, at 51.11 mW
      - 21.6 um
      - 2.09 mV (0.33%)
      - 4.47 mV (0.71%)

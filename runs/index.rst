@@ -156,6 +156,26 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
      - not run
      - 9,260
 
+   * - `release 1.2`_, ``make signoff --record`` from a clean checkout
+     - 626ff46 (fast-forwarded to 9943cb5)
+     - sign-off
+     - +34.0
+     - 0
+     - +9.2 (SS), +8.5 (FF)
+     - 0
+     - 0 (DRC deck)
+     - 4,953.6 cells
+   * - `release 1.2`_, ``signoff run --release``
+     - 626ff46 (fast-forwarded to 9943cb5)
+     - sign-off
+     - +34.0
+     - 0
+     - +9.2 (SS), +8.5 (FF)
+     - 0
+     - 0 (DRC deck)
+     - 4,953.6 cells
+
+.. _release 1.2: release.rst
 .. _closure 1.2: closure_1.2.rst
 .. _release 1.1: release.rst
 .. _sizing: sizing.rst

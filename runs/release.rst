@@ -1,6 +1,90 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 gates each SRAM macro's clock with its own chip enable (``closure_1.2.rst``).
+``git clone`` of commit 626ff46 into a fresh folder, with ``build/`` a link to an empty
+folder, then ``make THREADS=8`` built the block from synthesis to GDS. While the route stage
+ran, the checkout was fast-forwarded to commit 9943cb5, which changes only the committed
+views, the README, the integration notes and a run record; every later stage's stamp,
+which hashes the flow's inputs, matched. The tree and the routed database came out
+byte-identical to those of the working-area build, and the final DEF and netlist
+byte-identical to build ``flow_e``. ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` then ran
+the project's own checks, wrote the views (all nine byte-identical to the committed ones)
+and ran sign-off::
+
+    PASS  rebuilt      9 of 9 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 76 s
+    PASS  power        4 of 4 items passed, 311 s
+    PASS  drc          3 of 3 items passed, 421 s
+    PASS  faults       24 of 24 items passed, 1158 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS roia: 30 passed; not applicable: frozen, antenna, levels, record
+
+``runs/signoff.csv`` is renewed from that run. The release bars were judged on the same
+build with ``make release``, started beside the sign-off run once the views were written::
+
+    signoff run signoff/roia.toml -D build=build/flow --release --out build/flow/release
+
+    PASS  rebuilt      9 of 9 items passed, 1 s
+    PASS  faults       24 of 24 items passed, 1147 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS roia: 31 passed; not applicable: frozen, antenna, levels
+
+The two runs ended within a minute of each other, so which copy of ``runs/signoff.csv``
+the release run's ``record`` check read was not established.
+
+Before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Setup slack, SS
+     - +14.4 ps
+     - +34.0 ps
+   * - Hold slack
+     - +8.2 ps (SS), +8.6 ps (FF)
+     - +9.2 ps (SS), +8.5 ps (FF)
+   * - Sign-off ``power``, full load (estimate)
+     - 51.1 mW
+     - 46.0 mW
+   * - Standard cells, full / quarter / idle
+     - 11.36 / 4.04 / 1.19 mW
+     - 11.51 / 3.95 / 1.03 mW
+   * - Block with SRAM Liberty, full / quarter / idle (estimate)
+     - 39.57 / 32.24 / 29.38 mW
+     - 34.50 / 11.15 / 2.32 mW
+   * - Block ratios, idle / quarter (estimate)
+     - 74.25% / 81.47%
+     - 6.72% / 32.32%
+   * - SRAM clock pins behind a gate
+     - 0 of 10
+     - 10 of 10
+   * - SRAM clock pins within 10 ps of release 1.1 (SS and FF)
+     - 
+     - 9 of 10 (``u_packer.u_buffer_0`` +24.7 ps at SS)
+   * - Static IR drop (estimate)
+     - 1.19% VDD, 1.09% VSS
+     - 1.12% VDD, 1.03% VSS
+   * - Logic cells (sign-off ``size``)
+     - 32,135
+     - 32,493
+   * - Faults of the own checks
+     - 19
+     - 24
+
+What went unchecked: the SRAM clock latency target is open for one pin (above). The
+DRC deck is sampled by sign-off. ``make check-top`` inside ``make signoff`` ran before
+``--record`` renewed ``runs/signoff.csv``, so it drew release 1.1's 51.11 mW per instance;
+run again on the renewed file (46.01 mW) it passed with 0.278% VDD and 0.660% VSS at the
+pins. The ECO's retry on DRT-1231 did not run. The top bench still runs only
+``LANE_CHANNELS`` = 4.
+
 Release 1.1
 -----------
 

@@ -15,9 +15,12 @@ macro clocks ran free, and the macros' Liberty charges every edge, so the block 
 of its full-load power in idle. Each SRAM wrapper now holds a `roia_clock_gate` enabled
 by the macro's chip enable and opened by `scan_en`; no stage, register or port was added,
 so the latency stays 7 cycles and the throughput 98 cycles a crop. The layout is new,
-in the frozen outline. Its figures below come from the layout of commit 626ff46, built in
-the working area; the sign-off run from a clean checkout is not yet recorded, so release
-1.1 remains the signed-off release until it is.
+in the frozen outline. `make signoff` from a clean checkout of commit 626ff46 (fast-forwarded
+during the route stage to 9943cb5, which changes only views and documents), with an empty
+build folder, rebuilt the block to GDS and wrote views byte-identical to the committed ones,
+and gave **SIGNOFF PASS** (30 passed, 24 faults) with `--record`; `make release` gave
+**SIGNOFF PASS** (31 passed) on the same build (`runs/release.rst`). One release target is
+open: one SRAM clock pin is 24.7 ps later than in release 1.1 (Open items).
 
 **Release 1.1 is the layout of release 1.0 with new hand-off views, signed off at commit
 3a5acdf.** It added an early and a late Liberty model per corner with the 5% OCV inside
@@ -28,14 +31,17 @@ and supply `pg_pin`s, `make check-views` and `make check-top` (`runs/views.rst`,
 (`runs/closure.rst`, `runs/release.rst`).
 
 Releases 1.0 and 1.1 stay buildable from their commits. Nothing is on a pending list.
+The figures below are unchanged by the commits after 626ff46, which change only records and
+documents.
 
 Figures that rest on the SRAMs' typical-only models (SRAM timing, power and IR drop) are
 estimates.
 
 ## Targets
 
-Figures at SS (0.63 V, 100 C) with 5% OCV, from the release 1.2 layout (`runs/closure_1.2.rst`,
-layout of commit 626ff46).
+Figures at SS (0.63 V, 100 C) with 5% OCV, from the release 1.2 sign-off run of commit 626ff46
+(`runs/release.rst`, `runs/signoff.csv`) and the project's own checks on that layout
+(`runs/closure_1.2.rst`).
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
@@ -46,7 +52,7 @@ layout of commit 626ff46).
 | Port budgets | 500 ps feature, 450 ps descriptor, 400 ps crop, 4 ns APB | in the SDC, no violation | sign-off `sdc`, `slack` | met |
 | Uncertainty | 30 ps setup, 8 ps hold | in the SDC | sign-off `sdc` | met |
 | Die area | 17,523.0 to 17,523.3 um2 | 17,523.3 um2 (165.564 x 105.84 um) | sign-off `goals` | met |
-| Cells | at most 1.5 times the 70,000 planned | 32,135 logic cells in release 1.1; not yet read for 1.2 | sign-off `size` | met |
+| Cells | at most 1.5 times the 70,000 planned | 32,493 logic cells | sign-off `size` | met |
 | Throughput | 98 cycles a crop | 98 | bench `test=workload` | met |
 | Grant to packer write | at most 10 cycles, exactly 7 at `LANE_CHANNELS` 4 | 7 for every bin of every run | `tb/rtl_checks.sh`, all eleven runs | met |
 | Conflict check, grant and replay | one cycle | RTL assertion: a replayed lane issues in the next cycle | every bench run | met |
@@ -97,7 +103,7 @@ stock `pdngen` commands and holds the drop at their pins to the top's share.
   platform's KLayout layer map has no Pad layer, so a top must add one to stream its Pad
   straps, and the kit gives Pad and V9 no resistance, so `check-top` assumes M9's and V8's.
   PSM draws each instance's current through one node, so the drop that `check-top` reads at
-  the pins (0.31% VDD, 0.73% VSS) is a model figure, and nothing above the Pad straps is in
+  the pins (0.28% VDD, 0.66% VSS at release 1.2's 46.0 mW) is a model figure, and nothing above the Pad straps is in
   it. The block's M9 pins still end 2.151 um inside the outline; a top grid on M9 alone
   cannot reach them (`runs/views.rst`).
 - The abstract LEF obstructs M1 to M8, not only M1 to M7, because the block's own supply
@@ -144,7 +150,7 @@ KLayout, Python 3, and the `signoff` command, which is the project's sign-off.
 | `make check-views`, `make check-top` | The models against the block's STA at each corner; the supply of two instances in a stock top |
 | `make signoff` | The project's own checks and the views on the final layout, then the whole sign-off run (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make release` | The release bars of sign-off on a build that has passed `make signoff` |
-| `make pin-report`, `make clock-report` | Pins, outline and supply pins; clock insertion and skew at SS, TT and FF |
+| `make pin-report`, `make clock-report` | Pins, outline and supply pins; clock insertion and skew at SS, TT and FF, each SRAM clock pin against release 1.1, and the SRAM gates' gating checks |
 
 Build output goes to `build/` (or `BUILD=`), which is never committed. `THREADS` (default
 8) is part of every stage's inputs, so results repeat at a fixed thread count.
