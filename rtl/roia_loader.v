@@ -41,7 +41,6 @@ module roia_loader (
     reg  [8:0]   beat_index;
     reg  [127:0] beat_data;
     reg          loaded;
-    reg          window_done;
     reg  [9:0]   origin_x;
     reg  [9:0]   origin_y;
     reg  [6:0]   width;
@@ -61,7 +60,7 @@ module roia_loader (
     assign last_write = beat_valid & (&beat_index);
     assign full_next = (full | last_accept) & ~win_release;
     assign ready_rise = cfg_valid & ~ready & ~full;
-    assign enable = rst | accept | beat_valid | window_done | win_release | ready_rise;
+    assign enable = rst | accept | beat_valid | win_release | ready_rise;
 
     roia_clock_gate u_gate (
         .clk      (clk),
@@ -80,7 +79,6 @@ module roia_loader (
             full <= 1'b0;
             beat_valid <= 1'b0;
             loaded <= 1'b0;
-            window_done <= 1'b0;
         end else begin
             ready <= cfg_valid & ~full_next;
             if (accept) begin
@@ -93,7 +91,6 @@ module roia_loader (
             end else if (last_write) begin
                 loaded <= 1'b1;
             end
-            window_done <= last_write;
         end
     end
 
@@ -121,7 +118,8 @@ module roia_loader (
     assign win_origin_y = origin_y;
     assign win_width = width;
     assign win_height = height;
-    assign evt_window = window_done;
+    // WINDOWS counts at the edge at which the window becomes held
+    assign evt_window = last_write;
 
     // bank write, beat b is row b[8:4] and columns 4 b[3:0] to 4 b[3:0] + 3
     assign wr_en = beat_valid;

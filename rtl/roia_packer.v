@@ -277,8 +277,9 @@ module roia_packer (
     // events and status
     assign evt_crop = tag_pending;
     assign evt_batch = free_pulse;
+    // BUSY falls with free_pulse, at the edge at which BATCHES counts the batch
     assign busy = (slots_used_0 != 4'd0) | (slots_used_1 != 4'd0) | (closed != 2'b00) |
-                  flight_valid | crop_valid;
+                  flight_valid | crop_valid | free_pulse;
 
     // buffer port
     always @(posedge clk) begin

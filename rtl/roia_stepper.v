@@ -410,7 +410,7 @@ module roia_stepper (
         end
     end
 
-    assign busy = next_valid | box_valid | pair_valid | flush_pending;
+    assign busy = next_valid | box_valid | pair_valid;
 
     always @(posedge gated_clk) begin
         if (!rst) begin
