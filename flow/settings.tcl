@@ -5,6 +5,9 @@ set target_utilization 0.53
 set target_aspect 1.6
 set core_margin 2.16
 
+# The die area was fixed at RTL freeze (the specification's 17,523.0 to 17,523.3 um2).
+set die_area_frozen 17523.15
+
 # window bank spine and macro keep-out
 set pin_channel 14.04
 set macro_halo 2.0

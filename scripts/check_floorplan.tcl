@@ -15,7 +15,8 @@ proc um {value} {
   ord::dbu_to_microns $value
 }
 
-# outline: utilization of the synthesized cells and macros, aspect
+# outline: utilization of the synthesized cells and macros in the core, aspect of the die
+set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
@@ -32,19 +33,21 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 set utilization [expr {100.0 * $synth_area / ($core_width * $core_height)}]
-set aspect [expr {$core_width / $core_height}]
+set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($utilization - 100 * $target_utilization) > 1.0} {
   fail [format "utilization %.2f %% at the floorplan, not %.0f +-1" $utilization [expr {100 * $target_utilization}]]
 }
 if {abs($aspect - $target_aspect) > 0.02} {
-  fail [format "aspect %.3f, not %.2f +-0.02" $aspect $target_aspect]
+  fail [format "die aspect %.3f (%.3f x %.3f um), not %.2f +-0.02" $aspect [um [$die dx]] [um [$die dy]] $target_aspect]
+}
+if {[lmap value $die_area {ord::microns_to_dbu $value}] ne [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]} {
+  fail "die [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] is not the committed outline $die_area"
 }
 if {[lmap value $core_area {ord::microns_to_dbu $value}] ne [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]} {
   fail "core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] is not the committed outline $core_area"
 }
 
 # pins by edge
-set die [$block getDieArea]
 set sides {feat_* west desc_* west crop_* east apb_* south core_clk south apb_clk south
   core_rst_n south apb_rst_n south scan_* south}
 foreach bterm [$block getBTerms] {
@@ -357,7 +360,7 @@ dict for {layer names} $high_nets {
   fail "$layer carries signal wires of [llength $names] nets, first [lindex $names 0]"
 }
 
-puts [format "utilization %.2f %%, aspect %.3f, %d pins on their pin table rows, %d scan flops on %d chains, %d routed signal nets" \
+puts [format "utilization %.2f %%, die aspect %.3f, %d pins on their pin table rows, %d scan flops on %d chains, %d routed signal nets" \
   $utilization $aspect $placed_pins $scan_flops $chains $routed_nets]
 if {[llength $failures] > 0} {
   puts [join $failures \n]

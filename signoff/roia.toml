@@ -122,6 +122,13 @@ says = "pin crop_valid on the north edge"
 needs = ["$build/results/5_place.odb", "$build/results/1_synth.v"]
 
 [[fault]]
+name = "die_at_release_1_3_aspect"
+build = "ODB=$build/results/5_place.odb openroad -no_init -exit tests/cases/faults/narrow_die.tcl"
+command = "ODB=$build/results/5_place.odb SYNTH=$build/results/1_synth.v env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 RESULTS=$build/results REPORTS=$build/reports SDC=constraints/roia_func.sdc THREADS=1 openroad -no_init -exit scripts/check_floorplan.tcl"
+says = "die aspect 1.564"
+needs = ["$build/results/5_place.odb", "$build/results/1_synth.v"]
+
+[[fault]]
 name = "pin_off_track"
 build = "ODB=$build/results/5_place.odb openroad -no_init -exit tests/cases/faults/pin_off_track.tcl"
 command = "ODB=$build/results/5_place.odb SYNTH=$build/results/1_synth.v env PLATFORM_DIR=$FLOW_HOME/platforms/asap7 RESULTS=$build/results REPORTS=$build/reports SDC=constraints/roia_func.sdc THREADS=1 openroad -no_init -exit scripts/check_floorplan.tcl"
