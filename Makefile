@@ -162,7 +162,8 @@ check-views: $(foreach pvt,$(view_corners),$(views)/roia_$(pvt)_early.lib $(view
 	exit $$status
 
 # The committed abstract against the pin table, and the table as generated once from
-# the release 1.2 abstract (commit 9943cb5, the layout of commit 626ff46).
+# the release 1.2 abstract (commit 9943cb5, the layout of commit 626ff46), with the east
+# pins on the east edge of the committed outline.
 check-pin-table:
 	/usr/bin/python3 scripts/pin_table.py check views/roia.lef constraints/roia_pins.txt
 
@@ -171,7 +172,7 @@ pin-table:
 	git show 9943cb5:views/roia.lef > $(BUILD)/roia_release_1.2.lef
 	/usr/bin/python3 scripts/pin_table.py write $(BUILD)/roia_release_1.2.lef \
 	  "the abstract of release 1.2 (views/roia.lef at commit 9943cb5, written from the layout of commit 626ff46)" \
-	  > constraints/roia_pins.txt
+	  $$(sed -n 's/^set die_area {0 0 \([0-9.]*\) .*/\1/p' flow/outline.tcl) > constraints/roia_pins.txt
 
 # The block's supply in a two-instance top built with stock pdngen commands. The drop at
 # the pins is held to the top's share of the 2% limit (Mindelo-ROIA integration, Supply).
