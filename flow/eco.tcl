@@ -161,7 +161,7 @@ proc route_changes {before} {
 proc extract_layout {spef} {
   global flow_dir
   write_db $spef.odb
-  if {[catch {exec env ODB=$spef.odb SPEF_OUT=$spef openroad -no_init -exit [file join $flow_dir extract.tcl] > $spef.log 2>&1} message]} {
+  if {[catch {exec env ODB=$spef.odb SPEF_OUT=$spef openroad -no_init -exit [file join $flow_dir extract.tcl] >& $spef.log} message]} {
     error "extraction of $spef.odb failed, log $spef.log: $message"
   }
   file delete $spef.odb $spef.log
