@@ -12,7 +12,11 @@ Ports
 -----
 
 All data ports are synchronous to ``core_clk`` except the APB ports, which are
-synchronous to ``apb_clk``. The two clocks are asynchronous to each other.
+synchronous to ``apb_clk``. The two clocks are asynchronous to each other. In functional
+operation ``core_clk`` runs at 1.0 GHz and ``apb_clk`` at 100 MHz. The block is not
+specified at other frequencies. ``apb_clk`` may stop between APB transfers, though not
+while a reset pin is low, and the crossings wait for it. ``core_clk`` runs whenever
+``apb_clk`` does.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +30,7 @@ synchronous to ``apb_clk``. The two clocks are asynchronous to each other.
      - in
      - 1
      -
-     - Core clock, 1.0 GHz
+     - Core clock
    * - ``core_rst_n``
      - in
      - 1
@@ -36,7 +40,7 @@ synchronous to ``apb_clk``. The two clocks are asynchronous to each other.
      - in
      - 1
      -
-     - Register clock, 100 MHz
+     - Register clock
    * - ``apb_rst_n``
      - in
      - 1
@@ -269,18 +273,22 @@ so bit 8 of word 31 tells used slots from unused ones. ``crop_last`` is high on 
 of every batch and low otherwise.
 
 A batch closes when its eighth slot is taken, or earlier when a flush takes effect
-(``CTRL.FLUSH``). A flush takes effect within a few cycles of the APB write reaching the
-core: the batch being filled closes with the slots it has, and the next box starts a
-new batch. A box that takes its slot in the same cycle belongs to the closing batch.
-A flush when the current batch has no slot does nothing. Flush requests written
-while an earlier one has not yet taken effect are merged into it. Batches leave in the
-order in which they closed, each only after all of its crops are complete. Boxes leave
-in the order in which they were accepted, across windows too.
+(``CTRL.FLUSH``). A flush takes effect within eight ``apb_clk`` cycles of its ``FLUSH``
+write. The batch being filled then closes with the slots it has, and the next box starts
+a new batch. A box that takes its slot in the same cycle belongs to the closing batch.
+A flush when the current batch has no slot does nothing. A box that is still in the queue,
+or held by the stepper ahead of its sampling, has no slot yet, and ``QUEUE_COUNT`` = 0
+does not show that the last box has one. A box has its slot once ``CROPS`` counts it, so
+a ``FLUSH`` written after ``CROPS`` has counted the last box sent closes that box's batch.
+Flush requests written while an earlier one has not yet taken effect are merged into it.
+Batches leave in the order in which they closed, each only after all of its crops are
+complete. Boxes leave in the order in which they were accepted, across windows too.
 
 The block has two batch buffers. While one drains, the next batch fills the other.
-When both are busy the block stops taking new boxes from its queue, so ``desc_ready``
-falls once the queue is full. Back-pressure on ``crop_ready`` holds the drain and,
-through it, the whole block; no word is lost or repeated.
+When both are busy the stepper takes at most two more boxes from the queue (one waiting
+for a buffer and one prepared behind it), so ``desc_ready`` falls once the queue is full
+behind them. Back-pressure on ``crop_ready`` holds the drain and, through it, the whole
+block; no word is lost or repeated.
 
 Throughput and latency
 ----------------------
@@ -292,7 +300,8 @@ with no gap in between. With ``LANE_CHANNELS`` = 2 a crop takes 196 cycles.
 The two samples of a pair (same sample row, columns ``kx = 2 bx`` and ``2 bx + 1``)
 each read four corners from the eight window banks. Pixel ``(c, r)`` is in bank
 ``{r[0], c[1:0]}``. When the valid corners of the two samples need a common bank, the
-left sample is read first and the right one in the next cycle (a replay). A box 28 pixels
+left sample is read first and the right one in the next cycle (a replay). At either width
+a replay adds one cycle, and ``REPLAYS`` counts one for each replayed pair. A box 28 pixels
 wide has a step of exactly 2.0 pixels and never replays. Replays add cycles only;
 results never depend on them.
 
@@ -366,21 +375,34 @@ A write to a read-only register also sets ``apb_pslverr`` and changes nothing.
 
 ``CFG_PENDING`` is high from a write to ``WIN_ORIGIN`` or ``WIN_SIZE`` (or the end of either
 reset) until that configuration image is in the core. A window must be offered only
-after it reads low; the geometry of a window offered earlier is not defined.
+after it reads low, except after ``core_rst_n`` alone, when a window may be offered at
+once, because ``feat_ready`` waits for the image. Otherwise the geometry of a window
+offered earlier is not defined.
 Writes close together never tear an image: the core receives the last one written.
-``FLUSH_PENDING`` is high from a ``FLUSH`` write until the core has taken the request.
+``FLUSH_PENDING`` is high from a ``FLUSH`` write until the core has taken the request
+(a write during a core reset is dropped, see Resets).
 ``WINDOW_LOADED`` is high while a complete window is held, ``BUSY`` while any box is
-queued, being sampled, or in a batch that has not yet left, and ``QUEUE_COUNT`` gives
-the boxes in the queue (0 to 8).
+queued, held by the stepper, being sampled, or in a batch that has not yet left, and
+``QUEUE_COUNT`` gives the boxes in the queue (0 to 8). ``QUEUE_COUNT`` does not count the
+boxes (at most two) that the stepper has taken from the queue ahead of their sampling,
+but ``BUSY`` covers them.
 
-The counters are 32 bits and wrap. The status bits and counters are copies that the
-core sends to the register side whenever one of them changes, and at the end of either
-reset. The core takes a copy at the ``core_clk`` edge that follows a change, and the copy
-is in place from the third rising edge of ``apb_clk`` after the edge at which it was taken. A
-change that comes while a copy is still crossing goes with the next copy, which is taken
-once the handshake of the earlier one is over. A read returns the copy that was in place
-when its setup phase began. Counted in rising edges of ``apb_clk`` after the ``core_clk``
-edge at which a counter or status bit changes, the new value is in place:
+The counters are 32 bits and wrap. ``CFG_PENDING`` and ``FLUSH_PENDING`` are kept on the
+register side, so a read set up after their write shows them. ``WINDOW_LOADED``, ``BUSY``,
+``QUEUE_COUNT`` and the counters are copies that the core sends to the register side
+whenever one of them changes, and at the end of either reset.
+
+A status bit or counter changes at most one ``core_clk`` edge after the port transfer
+that causes it (a descriptor for ``QUEUE_COUNT`` and ``BUSY``, the 512th beat for
+``WINDOW_LOADED`` and ``WINDOWS``, word 255 for ``BUSY`` and ``BATCHES``), and a counter
+enters the same copy as the status bit of the same event. ``CROPS`` and ``REPLAYS`` count
+events inside the block. The core takes a copy at the ``core_clk`` edge that follows a
+change, and the copy is in place from the third rising edge of ``apb_clk`` after the edge
+at which it was taken. A change that comes while a copy is still crossing goes with the
+next copy, which is taken once the handshake of the earlier one is over. A read returns
+the copy that was in place when its setup phase began. Counted in rising edges of
+``apb_clk`` after the ``core_clk`` edge at which a counter or status bit changes, the new
+value is in place:
 
 - from the third edge when no copy is crossing, or the fourth when the first ``apb_clk``
   edge comes one ``core_clk`` cycle or less after the change;
@@ -388,10 +410,10 @@ edge at which a counter or status bit changes, the new value is in place:
   very edge at which a copy is taken, so that this copy just misses it.
 
 A read whose setup phase begins before the third edge therefore returns the old value, and
-one whose setup phase begins after the ninth returns the new one. With ``apb_clk`` at
-100 MHz, a read that starts less than 20 ns after a change never shows it, and one that
-starts more than 90 ns after it always does. The copies read as zero after ``apb_rst_n``
-until the first copy arrives.
+one whose setup phase begins after the ninth returns the new one. In time, a read that
+starts less than 20 ns after a change never shows it, and one that starts more than 90 ns
+after it always does. The copies read as zero after ``apb_rst_n`` until the first copy
+arrives.
 
 Two accesses never meet inside the block: APB is the only writer of the registers.
 A register write and a core event on the same counter do not exist (the counters are
@@ -423,6 +445,13 @@ was partly sent is not finished. The register values are kept. After the reset t
 requests the configuration again; ``feat_ready`` stays low until that image has arrived
 (a few ``apb_clk`` cycles), so the next window uses the programmed geometry. ``desc_ready``
 rises as soon as the core has left reset. ``CFG_PENDING`` is high until the image is in.
+
+From the second or third ``apb_clk`` edge after ``core_rst_n`` falls to the second or third
+after it rises, the register side holds its half of every crossing in reset. In that time
+a flush request that the core has not taken, and any ``FLUSH`` written, is dropped
+(``FLUSH_PENDING`` reads 0), ``CFG_PENDING`` reads 1, and ``WINDOW_LOADED``, ``BUSY``,
+``QUEUE_COUNT`` and the counters keep their last copies until the zero copy sent at the
+end of the reset arrives.
 
 ``apb_rst_n`` alone: every register returns to its reset value, the counter copies read
 as zero until the next copy arrives, and a flush request not yet taken by the core is
