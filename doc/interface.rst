@@ -410,7 +410,7 @@ value is in place:
   very edge at which a copy is taken, so that this copy just misses it.
 
 A read whose setup phase begins before the third edge therefore returns the old value, and
-one whose setup phase begins after the ninth returns the new one. In time, a read that
+one whose setup phase begins after the ninth returns the new one. At these clocks, a read that
 starts less than 20 ns after a change never shows it, and one that starts more than 90 ns
 after it always does. The copies read as zero after ``apb_rst_n`` until the first copy
 arrives.
