@@ -76,7 +76,9 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=flush_empty",
+      "+test=status_order"
     ]
   },
   "spec": "doc/interface.rst",

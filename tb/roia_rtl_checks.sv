@@ -231,6 +231,70 @@ module roia_macro_gate_count;
 
 endmodule
 
+// Core_clk edges from the transfer of a status_order event at the ports to the change of its
+// status bit and its counter at the input of the status crossing, printed while the bench sets
+// order_watch. Not a check, because the interface document gives no edge count for either.
+module roia_order_monitor (
+    input         clk,
+    input         watch,
+    input         last_beat,
+    input         last_word,
+    input [5:0]   status,
+    input [127:0] counts
+);
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    localparam int LIMIT = 40;
+
+    string       event_name = "";
+    string       bit_name;
+    string       counter_name;
+    int          bit_index;
+    int          counter_index;
+    logic        bit_old;
+    logic [31:0] counter_old;
+    int          since;
+    int          bit_edges;
+    int          counter_edges;
+
+    function automatic string edges_text(input int edges);
+        return edges < 0 ? $sformatf("not within %0d", LIMIT) : $sformatf("%0d", edges);
+    endfunction
+
+    // Sampled at the falling edge, so a transfer seen here is taken at the next rising edge and a
+    // change seen at the first falling edge after it came at that same edge (0 edges).
+    always @(negedge clk) begin
+        if (event_name != "") begin
+            if (bit_edges < 0 && status[bit_index] !== bit_old) begin
+                bit_edges = since;
+            end
+            if (counter_edges < 0 && counts[32*counter_index +: 32] !== counter_old) begin
+                counter_edges = since;
+            end
+            since++;
+            if ((bit_edges >= 0 && counter_edges >= 0) || since > LIMIT) begin
+                $display("[%0.1f ns] %s taken: %s changed %s and %s %s core_clk edges after the transfer edge",
+                         $realtime, event_name, bit_name, edges_text(bit_edges), counter_name, edges_text(counter_edges));
+                event_name = "";
+            end
+        end else if (watch && (last_beat || last_word)) begin
+            event_name = last_beat ? "512th beat" : "word 255";
+            bit_name = last_beat ? "WINDOW_LOADED" : "BUSY";
+            counter_name = last_beat ? "WINDOWS" : "BATCHES";
+            bit_index = last_beat ? 0 : 1;
+            counter_index = last_beat ? 0 : 2;
+            bit_old = status[bit_index];
+            counter_old = counts[32*counter_index +: 32];
+            since = 0;
+            bit_edges = -1;
+            counter_edges = -1;
+        end
+    end
+
+endmodule
+
 bind roia_gather roia_grant_monitor #(
     .LANE_CHANNELS(LANE_CHANNELS)
 ) u_grant_monitor (
@@ -277,3 +341,12 @@ bind roia_sram_256x64 roia_macro_gate_monitor u_macro_gate_monitor (
 );
 
 bind roia_tb roia_macro_gate_count u_macro_gate_count ();
+
+bind roia_tb roia_order_monitor u_order_monitor (
+    .clk      (core_clk),
+    .watch    (order_watch),
+    .last_beat(feat_valid && feat_ready && feat_beat == 511),
+    .last_word(crop_valid && crop_ready && crop_last),
+    .status   (dut.u_apb_regs.u_status_cdc.core_status),
+    .counts   (dut.u_apb_regs.u_core_status.counts)
+);

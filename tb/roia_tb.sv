@@ -13,6 +13,12 @@ module roia_tb;
     // longest a box can hold the stepper (every pair replayed), with margin
     localparam int BOX_CYCLES = 210;
 
+    // flushes with no slot, and status and counter reads across an event
+    localparam int FLUSH_ROUNDS = 6;
+    localparam int FLUSH_READS = 40;
+    localparam int ORDER_TRIALS = 12;
+    localparam int ORDER_PAIRS = 12;
+
     localparam logic [11:0] ADDR_ID = 12'h000;
     localparam logic [11:0] ADDR_CTRL = 12'h004;
     localparam logic [11:0] ADDR_STATUS = 12'h008;
@@ -174,6 +180,7 @@ module roia_tb;
     // back-pressure setting
     bit crop_ready_random = 1'b0;
     bit crop_stall = 1'b0;
+    bit crop_hold_last = 1'b0;
     int ready_run = 0;
 
     // APB master and register model
@@ -200,6 +207,9 @@ module roia_tb;
     longint plan_launch [$];
     bit     feat_thread_done = 1'b1;
     bit     desc_thread_done = 1'b1;
+
+    // set through the status_order run, for the RTL-only edge count of its events
+    bit order_watch = 1'b0;
 
     // background register traffic while the streams run
     bit background_on = 1'b0;
@@ -670,6 +680,25 @@ module roia_tb;
                 end
             end
             drive_feat_valid = 1'b0;
+        endtask
+
+        // beats first to first + count - 1 of a window, back to back from the next core_clk edge
+        static task send_beats(input int window, input int first, input int count);
+            core_step();
+            for (int beat = first; beat < first + count; beat++) begin
+                drive_feat_valid = 1'b1;
+                drive_feat_data = beats[window * 512 + beat];
+                feat_window = window;
+                feat_beat = beat;
+                do begin
+                    @(negedge core_clk);
+                end while (!feat_ready);
+                core_step();
+                drive_feat_valid = 1'b0;
+                if (beat == 0) begin
+                    config_in_flight = 1'b0;
+                end
+            end
         endtask
 
         static task feat_thread();
@@ -1772,6 +1801,175 @@ module roia_tb;
             finish_run();
         endtask
 
+        // flushes with no slot
+
+        static task test_flush_empty();
+            logic [31:0] status;
+            bit ok;
+            int clear_read;
+            int clear_min;
+            int clear_max;
+            int busy_reads;
+            wait_config(ok);
+            read_status(status);
+            if (status !== 32'd0) fail($sformatf("STATUS reads %08h before the first flush, expected 00000000", status));
+
+            // The slow apb_clk moves each round's write by about 1.2 ns against core_clk.
+            quiet_watch = 1'b1;
+            clear_min = FLUSH_READS;
+            clear_max = 0;
+            busy_reads = 0;
+            for (int round = 0; round < FLUSH_ROUNDS; round++) begin
+                clear_read = -1;
+                apb_lock();
+                apb_write_raw(ADDR_CTRL, 32'd1, ok);
+                for (int read = 0; read < FLUSH_READS; read++) begin
+                    apb_read_raw(ADDR_STATUS, status, ok);
+                    if (status[2]) begin
+                        busy_reads++;
+                    end
+                    if ((status & ~32'h08) !== 32'd0) begin
+                        fail($sformatf("STATUS reads %08h in read %0d after flush %0d with no slot, expected 00000000 or 00000008 (BUSY %b)",
+                                       status, read, round, status[2]));
+                    end
+                    if (read == 0 && !status[3]) begin
+                        fail($sformatf("flush %0d: FLUSH_PENDING clear in the read right after the write", round));
+                    end
+                    if (!status[3] && clear_read < 0) begin
+                        clear_read = read;
+                    end
+                end
+                repeat (8) apb_step();
+                apb_unlock();
+                if (clear_read < 0) begin
+                    fail($sformatf("flush %0d: FLUSH_PENDING still set after %0d reads", round, FLUSH_READS));
+                end else begin
+                    clear_min = clear_read < clear_min ? clear_read : clear_min;
+                    clear_max = clear_read > clear_max ? clear_read : clear_max;
+                end
+            end
+            quiet_watch = 1'b0;
+            note($sformatf("%0d flushes with no slot: FLUSH_PENDING clear from read %0d to %0d after the write, BUSY in %0d of %0d reads",
+                           FLUSH_ROUNDS, clear_min, clear_max, busy_reads, FLUSH_ROUNDS * FLUSH_READS));
+            finish_run();
+            if (batches_total != 0 || crop_words_total != 0) begin
+                fail($sformatf("%0d crop words and %0d batches left a block that was never given a box", crop_words_total, batches_total));
+            end
+        endtask
+
+        // status and counter order
+
+        // STATUS and a counter read in turn, with the event (beat 511 of the window, or word 255 when
+        // window is negative) offset core cycles after the first read starts
+        static task order_reads(input logic [11:0] counter, input int offset, input int window, output logic [31:0] reads [$]);
+            bit ok;
+            logic [31:0] value;
+            reads.delete();
+            apb_lock();
+            apb_step();
+            fork
+                begin
+                    core_wait(offset);
+                    if (window >= 0) begin
+                        send_beats(window, 511, 1);
+                    end else begin
+                        core_step();
+                        crop_hold_last = 1'b0;
+                    end
+                end
+                for (int read = 0; read < 2 * ORDER_PAIRS; read++) begin
+                    apb_read_raw(read % 2 == 0 ? ADDR_STATUS : counter, value, ok);
+                    reads.push_back(value);
+                end
+            join
+            apb_unlock();
+        endtask
+
+        // Once a STATUS read shows the event's status bit at its new value, no later counter read may
+        // miss the event.
+        static function void check_order(input string name, input int trial, input int offset, input logic [31:0] status_before,
+                                         input logic [31:0] status_after, input int bit_index, input string counter,
+                                         input int old_count, input logic [31:0] reads [$]);
+            int status_read;
+            int counter_read;
+            status_read = -1;
+            counter_read = -1;
+            for (int read = 0; read + 1 < reads.size(); read += 2) begin
+                if (reads[read] !== status_before && reads[read] !== status_after) begin
+                    fail($sformatf("%s trial %0d: STATUS reads %08h, expected %08h or %08h", name, trial, reads[read], status_before, status_after));
+                end
+                if (status_read < 0 && reads[read][bit_index] === status_after[bit_index]) begin
+                    status_read = read;
+                end
+                if (reads[read + 1] !== old_count && reads[read + 1] !== old_count + 1) begin
+                    fail($sformatf("%s trial %0d: %s reads %0d, expected %0d or %0d", name, trial, counter, reads[read + 1], old_count, old_count + 1));
+                end else if (reads[read + 1] === old_count + 1) begin
+                    if (counter_read < 0) counter_read = read + 1;
+                end else if (status_read >= 0) begin
+                    fail($sformatf("%s trial %0d (offset %0d): %s reads %0d in read %0d, after STATUS read %0d showed %08h, expected %0d",
+                                   name, trial, offset, counter, reads[read + 1], read + 1, status_read, reads[status_read], old_count + 1));
+                end else if (counter_read >= 0) begin
+                    fail($sformatf("%s trial %0d: %s went back from %0d to %0d", name, trial, counter, old_count + 1, reads[read + 1]));
+                end
+            end
+            if (status_read < 0 || counter_read < 0) begin
+                fail($sformatf("%s trial %0d: the event never showed in %0d reads (STATUS from read %0d, %s from read %0d)",
+                               name, trial, reads.size(), status_read, counter, counter_read));
+            end
+            note($sformatf("%s trial %0d, offset %0d: STATUS %08h from read %0d, %s %0d from read %0d",
+                           name, trial, offset, status_after, status_read, counter, old_count + 1, counter_read));
+        endfunction
+
+        // a window with its last beat held back, sent once the block has been quiet for 300 cycles
+        static task window_order_trial(input int trial, input int window, input int offset);
+            logic [31:0] reads [$];
+            int old_count;
+            configure(window);
+            send_beats(window, 0, 511);
+            core_wait(300);
+            old_count = windows_since_reset;
+            order_reads(ADDR_WINDOWS, offset, window, reads);
+            check_order("window", trial, offset, 32'h00, 32'h02, 1, "WINDOWS", old_count, reads);
+        endtask
+
+        // the window's last box, then its batch flushed and drained up to word 255, which is held
+        // for 150 cycles
+        static task batch_order_trial(input int trial, input int box, input int offset);
+            logic [31:0] reads [$];
+            int old_count;
+            plan_clear();
+            plan_box(box, 1'b1);
+            run_traffic();
+            core_wait(BOX_CYCLES + 60);
+            crop_hold_last = 1'b1;
+            flush();
+            for (int cycle = 0; cycle < 2000 && !(word_count == BATCH_WORDS - 1 && crop_valid); cycle++) begin
+                core_step();
+            end
+            if (word_count != BATCH_WORDS - 1) begin
+                fail($sformatf("batch trial %0d: %0d words of the flushed batch taken, 255 expected", trial, word_count));
+            end
+            core_wait(150);
+            old_count = batches_since_reset;
+            order_reads(ADDR_BATCHES, offset, -1, reads);
+            check_order("batch", trial, offset, 32'h04, 32'h00, 2, "BATCHES", old_count, reads);
+        endtask
+
+        static task test_status_order();
+            int window_base;
+            int box_base;
+            int window;
+            load_case("windows", window_base, box_base);
+            order_watch = 1'b1;
+            for (int trial = 0; trial < ORDER_TRIALS; trial++) begin
+                window = window_base + trial % int'(case_count[0]);
+                window_order_trial(trial, window, (7 * trial) % 20);
+                batch_order_trial(trial, window_first_box[window] + window_box_count[window] - 1, (7 * trial + 3) % 20);
+            end
+            order_watch = 1'b0;
+            finish_run();
+        endtask
+
     endclass
 
     // clocks
@@ -1791,10 +1989,13 @@ module roia_tb;
             "reset_core": apb_phase = 3.83;
             "reset_apb":  apb_phase = 9.29;
             "reset_both": apb_phase = 0.71;
+            "flush_empty": apb_phase = 4.97;
+            "status_order": apb_phase = 1.87;
             default:      apb_phase = 3.27;
         endcase
         // a slightly slow register clock walks its phase through the core cycle
-        if (test_name == "random" || test_name == "reset_both") begin
+        if (test_name == "random" || test_name == "reset_both"
+            || test_name == "flush_empty" || test_name == "status_order") begin
             apb_period = apb_period * 1.0013;
         end
         void'($value$plusargs("apb_phase_ns=%f", apb_phase));
@@ -1931,7 +2132,7 @@ module roia_tb;
 
     // crop_ready back-pressure
     always @(posedge core_clk) begin
-        if (crop_stall) begin
+        if (crop_stall || (crop_hold_last && word_count == BATCH_WORDS - 1)) begin
             drive_crop_ready <= 1'b0;
         end else if (!crop_ready_random) begin
             drive_crop_ready <= 1'b1;
@@ -2003,6 +2204,8 @@ module roia_tb;
             "reset_core": Bench::test_reset_core();
             "reset_apb":  Bench::test_reset_apb();
             "reset_both": Bench::test_reset_both();
+            "flush_empty": Bench::test_flush_empty();
+            "status_order": Bench::test_status_order();
             default:      Bench::fail($sformatf("unknown test '%s'", test_name));
         endcase
         Bench::finish_bench();
