@@ -77,8 +77,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=flush_empty",
-      "+test=status_order"
+      "+test=status_copies"
     ]
   },
   "spec": "doc/interface.rst",

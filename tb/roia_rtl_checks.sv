@@ -231,7 +231,7 @@ module roia_macro_gate_count;
 
 endmodule
 
-// Core_clk edges from the transfer of a status_order event at the ports to the change of its
+// Core_clk edges from the transfer of a status_copies event at the ports to the change of its
 // status bit and its counter at the input of the status crossing, printed while the bench sets
 // order_watch. Not a check, because the interface document gives no edge count for either.
 module roia_order_monitor (

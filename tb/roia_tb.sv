@@ -208,7 +208,7 @@ module roia_tb;
     bit     feat_thread_done = 1'b1;
     bit     desc_thread_done = 1'b1;
 
-    // set through the status_order run, for the RTL-only edge count of its events
+    // set through the status_copies run, for the RTL-only edge count of its events
     bit order_watch = 1'b0;
 
     // background register traffic while the streams run
@@ -1803,7 +1803,7 @@ module roia_tb;
 
         // flushes with no slot
 
-        static task test_flush_empty();
+        static task flush_empty_rounds();
             logic [31:0] status;
             bit ok;
             int clear_read;
@@ -1851,7 +1851,6 @@ module roia_tb;
             quiet_watch = 1'b0;
             note($sformatf("%0d flushes with no slot: FLUSH_PENDING clear from read %0d to %0d after the write, BUSY in %0d of %0d reads",
                            FLUSH_ROUNDS, clear_min, clear_max, busy_reads, FLUSH_ROUNDS * FLUSH_READS));
-            finish_run();
             if (batches_total != 0 || crop_words_total != 0) begin
                 fail($sformatf("%0d crop words and %0d batches left a block that was never given a box", crop_words_total, batches_total));
             end
@@ -1955,10 +1954,11 @@ module roia_tb;
             check_order("batch", trial, offset, 32'h04, 32'h00, 2, "BATCHES", old_count, reads);
         endtask
 
-        static task test_status_order();
+        static task test_status_copies();
             int window_base;
             int box_base;
             int window;
+            flush_empty_rounds();
             load_case("windows", window_base, box_base);
             order_watch = 1'b1;
             for (int trial = 0; trial < ORDER_TRIALS; trial++) begin
@@ -1989,13 +1989,12 @@ module roia_tb;
             "reset_core": apb_phase = 3.83;
             "reset_apb":  apb_phase = 9.29;
             "reset_both": apb_phase = 0.71;
-            "flush_empty": apb_phase = 4.97;
-            "status_order": apb_phase = 1.87;
+            "status_copies": apb_phase = 1.87;
             default:      apb_phase = 3.27;
         endcase
         // a slightly slow register clock walks its phase through the core cycle
         if (test_name == "random" || test_name == "reset_both"
-            || test_name == "flush_empty" || test_name == "status_order") begin
+            || test_name == "status_copies") begin
             apb_period = apb_period * 1.0013;
         end
         void'($value$plusargs("apb_phase_ns=%f", apb_phase));
@@ -2204,8 +2203,7 @@ module roia_tb;
             "reset_core": Bench::test_reset_core();
             "reset_apb":  Bench::test_reset_apb();
             "reset_both": Bench::test_reset_both();
-            "flush_empty": Bench::test_flush_empty();
-            "status_order": Bench::test_status_order();
+            "status_copies": Bench::test_status_copies();
             default:      Bench::fail($sformatf("unknown test '%s'", test_name));
         endcase
         Bench::finish_bench();
