@@ -73,12 +73,36 @@ foreach inst [$block getInsts] {
 set cell_area [expr {$area(west) + $area(band) + $area(east) + $area(other)}]
 
 # Die at the target aspect with the area frozen at RTL freeze. The width is on the
-# 0.108 um grid of two sites and the height takes the area to the nanometre. The core
-# starts at the margin and is a multiple of 2.16 um high, the common pitch of the rows
-# (0.27) and of the M4 tracks that the SRAM pins sit on (0.048), so the north margin
-# takes what that grid leaves.
-set die_width [expr {round(sqrt($die_area_frozen * $target_aspect) / 0.108) * 0.108}]
-set die_height [expr {round($die_area_frozen / $die_width * 1000.0) / 1000.0}]
+# 0.108 um grid of two sites and the height on a 0.006 um grid, so that the block can
+# stand on the site grid with every pin on its track in each orientation (a height off
+# that grid leaves MX and R180 without such an origin). Of the sizes within the area's
+# tolerance, the one nearest the aspect is taken, in nanometres to keep the sums exact.
+set area_nm2 [expr {round($die_area_frozen * 1e6)}]
+set tolerance_nm2 [expr {round($die_area_tolerance * 1e6)}]
+set ideal_units [expr {round(sqrt($die_area_frozen * $target_aspect) / 0.108)}]
+set die_nm {}
+for {set units [expr {$ideal_units - 20}]} {$units <= $ideal_units + 20} {incr units} {
+  set width_nm [expr {108 * $units}]
+  set height_units [expr {round(double($area_nm2) / $width_nm / 6)}]
+  foreach height_nm [list [expr {6 * ($height_units - 1)}] [expr {6 * $height_units}] [expr {6 * ($height_units + 1)}]] {
+    if {abs($width_nm * $height_nm - $area_nm2) > $tolerance_nm2} {
+      continue
+    }
+    set error [expr {abs(double($width_nm) / $height_nm - $target_aspect)}]
+    if {$die_nm eq "" || $error < [lindex $die_nm 2]} {
+      set die_nm [list $width_nm $height_nm $error]
+    }
+  }
+}
+if {$die_nm eq ""} {
+  error "no die on the grids within $die_area_tolerance um2 of $die_area_frozen um2"
+}
+set die_width [expr {[lindex $die_nm 0] / 1000.0}]
+set die_height [expr {[lindex $die_nm 1] / 1000.0}]
+
+# The core starts at the margin and is a multiple of 2.16 um high, the common pitch of
+# the rows (0.27) and of the M4 tracks that the SRAM pins sit on (0.048), so the north
+# margin takes what that grid leaves.
 set height [expr {floor(($die_height - $core_margin) / 2.16 + 1e-6) * 2.16}]
 set width [expr {$die_width - 2 * $core_margin}]
 

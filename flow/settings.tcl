@@ -7,6 +7,7 @@ set core_margin 2.16
 
 # The die area was fixed at RTL freeze (the specification's 17,523.0 to 17,523.3 um2).
 set die_area_frozen 17523.15
+set die_area_tolerance 0.15
 
 # window bank spine and macro keep-out
 set pin_channel 14.04

@@ -20,7 +20,7 @@ proc finish {} {
 
 # inputs
 set lef [expr {[info exists ::env(LEF)] ? $::env(LEF) : "views/roia.lef"}]
-set placement [expr {[info exists ::env(PLACEMENT)] ? $::env(PLACEMENT) : "u_roia_0 21.6 21.6 R0 u_roia_1 210.6 21.6 MY"}]
+set placement [expr {[info exists ::env(PLACEMENT)] ? $::env(PLACEMENT) : "u_roia_0 21.6 21.6 R0 u_roia_1 210.708 21.6 MY"}]
 foreach name {VDD_SHARE_PCT VSS_SHARE_PCT} {
   if {![info exists ::env($name)]} {
     fail "$name not set"
