@@ -232,6 +232,12 @@ command = "bash tb/rtl_checks.sh"
 says = "grant-to-write latency"
 
 [[fault]]
+name = "late_window_count"
+patch = "tests/cases/faults/late_window_count.patch"
+command = "bash tb/rtl_checks.sh"
+says = "WINDOWS after 2 edges"
+
+[[fault]]
 name = "free_bank_clock"
 patch = "tests/cases/faults/free_bank_clock.patch"
 command = "bash tb/rtl_checks.sh"

@@ -232,8 +232,9 @@ module roia_macro_gate_count;
 endmodule
 
 // Core_clk edges from the transfer of a status_copies event at the ports to the change of its
-// status bit and its counter at the input of the status crossing, printed while the bench sets
-// order_watch. Not a check, because the interface document gives no edge count for either.
+// status bit and its counter at the input of the status crossing, while the bench sets
+// order_watch. Both must change at most one edge after the transfer, the counter no later
+// than the status bit.
 module roia_order_monitor (
     input         clk,
     input         watch,
@@ -258,6 +259,7 @@ module roia_order_monitor (
     int          since;
     int          bit_edges;
     int          counter_edges;
+    int          order_events = 0;
 
     function automatic string edges_text(input int edges);
         return edges < 0 ? $sformatf("not within %0d", LIMIT) : $sformatf("%0d", edges);
@@ -277,6 +279,14 @@ module roia_order_monitor (
             if ((bit_edges >= 0 && counter_edges >= 0) || since > LIMIT) begin
                 $display("[%0.1f ns] %s taken: %s changed %s and %s %s core_clk edges after the transfer edge",
                          $realtime, event_name, bit_name, edges_text(bit_edges), counter_name, edges_text(counter_edges));
+                if (bit_edges < 0 || bit_edges > 1 || counter_edges < 0 || counter_edges > 1) begin
+                    $error("%s: %s after %s and %s after %s edges, the interface gives at most 1",
+                           event_name, bit_name, edges_text(bit_edges), counter_name, edges_text(counter_edges));
+                end else if (counter_edges > bit_edges) begin
+                    $error("%s: %s changed %0d edges after %s, so a copy can carry the status bit without the count",
+                           event_name, counter_name, counter_edges - bit_edges, bit_name);
+                end
+                order_events++;
                 event_name = "";
             end
         end else if (watch && (last_beat || last_word)) begin
@@ -290,6 +300,15 @@ module roia_order_monitor (
             since = 0;
             bit_edges = -1;
             counter_edges = -1;
+        end
+    end
+
+    final begin
+        if ($test$plusargs("test=status_copies")) begin
+            $display("RTL CHECK status order: %0d events", order_events);
+            if (order_events == 0) begin
+                $error("the status_copies run gave the order monitor no event");
+            end
         end
     end
 
