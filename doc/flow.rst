@@ -14,42 +14,48 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core is sized for 53% utilization of standard cells and macros, from the cell area
-of the synthesized netlist, at an aspect ratio of 1.6 with the long side west to east.
-The figures below come from ``make synth`` of the complete RTL at ``LANE_CHANNELS`` 4.
+The die is a 1.6:1 rectangle with the long side west to east, at the die area fixed at
+RTL freeze (the specification's 17,523.0 to 17,523.3 um2). The core sits inside it at
+2.16 um margins and holds the standard cells and macros of the synthesized netlist at
+about 53% utilization. The figures below come from ``make synth`` of the complete RTL at
+``LANE_CHANNELS`` 4.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Standard cells (synthesis)
-     - 4,402.5 um2
-   * - Macros, 8 x 8.36 x 42.0 + 2 x 16.72 x 42.0
-     - 4,213.4 um2
-   * - Core needed, (4,402.5 + 4,213.4) / 0.53
-     - 16,256 um2
+   * - Die, width on a 0.108 um grid and height on a 0.006 um grid, nearest 1.6:1 within
+       17,523.15 +-0.15 um2
+     - 167.508 x 104.61 um
+   * - Die area and aspect ratio
+     - 17,523.01 um2, 1.601
+   * - Core width, 167.508 - 2 x 2.16
+     - 163.188 um
    * - Core height, 47 x 2.16
      - 101.52 um
-   * - Core width, sqrt(1.6 x 16,256) on a 0.108 um grid
-     - 161.244 um
-   * - Utilization and aspect ratio
-     - 52.6%, 1.588
-   * - Core margin on every side
-     - 2.16 um
-   * - Die
-     - 165.564 x 105.84 um
+   * - Core margins
+     - 2.16 um west, east and south, 0.93 um north
+   * - Standard cells (synthesis)
+     - 4,458.5 um2
+   * - Macros, 8 x 8.36 x 42.0 + 2 x 16.72 x 42.0
+     - 4,213.4 um2
+   * - Utilization, (4,458.5 + 4,213.4) / (163.188 x 101.52)
+     - 52.35%
 
-The height is a multiple of 2.16 um because the bank rows stand flush with both the
-north and the south core edge. A bank's M4 pins sit on the M4 tracks (0.048 um pitch)
-only when its origin is on that pitch, and the rows are 0.27 um high, so both core edges
-must lie on a multiple of 2.16 um. Rounding the ideal height (100.80 um) to that grid and
-keeping the ideal width splits the error evenly between utilization and aspect ratio,
-and each stays inside its tolerance (1 point and 0.02).
+The die's grids let the NPU top place the block on the site grid with every pin on its
+track in each orientation (Mindelo-ROIA integration, section Outline and orientation). A
+width on the two-site grid and a height on 0.006 um, the step that the 0.27 um rows and
+the 0.048 um M4 pitch leave between them, are enough. The core height is a multiple of
+2.16 um because the bank rows stand flush with both the north and the south core edge. A
+bank's M4 pins sit on the M4 tracks only when its origin is on that pitch, and the rows
+are 0.27 um high, so both core edges must lie on a multiple of 2.16 um. The largest such
+height under the die leaves 0.93 um at the north edge, which carries no pins.
 
 The outline is fixed at RTL freeze. ``make outline`` derives it again from the
 synthesized netlist and writes ``flow/outline.tcl``, which is committed. The floorplan
-check fails once the netlist has moved the utilization by more than a point.
+check holds the die to 1.6 +-0.02 and to the committed outline, and fails once the
+netlist has moved the utilization by more than a point.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -66,11 +72,12 @@ The spine is 4 x 8.36 + 2 x 14.04 = 61.52 um wide.
 The spine stands where west and east logic get the same density. Flat synthesis names
 only registers, SRAMs and clock gates after their unit, so every other gate is counted
 to the unit of the first register whose input cone holds it. The west units (loader,
-box queue, stepper, APB registers and the reset synchronizers) come to 1,151.8 um2, the
-east units (lanes, bin average, packer) to 2,711.9 um2, and the gather in the band between
-the bank rows to 538.8 um2. The west thus gets 29.8% of the free area outside the spine,
-(161.244 - 61.52) x 101.52 - 2 x 16.72 x 42.0 = 8,719.5 um2, which is 25.596 um of width.
-The band between the bank rows is 101.52 - 2 x 42.0 = 17.52 um high.
+box queue, stepper, APB registers and the reset synchronizers) come to 1,145.5 um2
+with the top-level cells, the east units (lanes, bin average, packer) to 2,770.5 um2, and
+the gather in the band between the bank rows to 542.5 um2. The west thus gets 29.3% of
+the free area outside the spine, (163.188 - 61.52) x 101.52 - 2 x 16.72 x 42.0 =
+8,916.9 um2, which is 25.704 um of width. The band between the bank rows is
+101.52 - 2 x 42.0 = 17.52 um high.
 
 .. list-table::
    :header-rows: 1
@@ -80,19 +87,19 @@ The band between the bank rows is 101.52 - 2 x 42.0 = 17.52 um high.
      - Lower left (um)
    * - ``u_window_banks`` bank 0, 4
      - MY
-     - (27.756, 61.680), (27.756, 2.160)
+     - (27.864, 61.680), (27.864, 2.160)
    * - bank 1, 5
      - R0
-     - (50.156, 61.680), (50.156, 2.160)
+     - (50.264, 61.680), (50.264, 2.160)
    * - bank 2, 6
      - MY
-     - (58.516, 61.680), (58.516, 2.160)
+     - (58.624, 61.680), (58.624, 2.160)
    * - bank 3, 7
      - R0
-     - (80.916, 61.680), (80.916, 2.160)
+     - (81.024, 61.680), (81.024, 2.160)
    * - ``u_packer`` buffer 0, 1
      - R0
-     - (146.684, 61.680), (146.684, 2.160)
+     - (148.628, 61.680), (148.628, 2.160)
 
 The batch buffers stand flush with the east core edge, buffer 0 in the north-east corner
 and buffer 1 in the south-east corner, with their pins facing west. The crop pins use the
@@ -111,7 +118,8 @@ Pins
 Every signal pin is placed from the pin table, ``constraints/roia_pins.txt``, which gives
 each port its edge, layer and pin shape (centre, width and height). The NPU top routes to
 these positions, so they no longer follow the netlist. The table was generated once by
-``scripts/pin_table.py`` (``make pin-table``) from the abstract of release 1.2, and
+``scripts/pin_table.py`` (``make pin-table``) from the abstract of release 1.2, with the
+east pins moved onto the east edge of the outline, and
 ``flow/floorplan.tcl`` places each port with ``place_pin`` from its row. The stage stops
 on a port without a row or a row without a port.
 
@@ -367,7 +375,8 @@ Checks
 * ``signoff run signoff/roia.toml --early`` on the placed database
 * ``check-floorplan`` (``scripts/check_floorplan.tcl``), which holds the placed database
   to ``flow/settings.tcl`` and ``flow/outline.tcl``: utilization of the synthesized
-  cells and macros within a point of 53%, aspect ratio within 0.02 of 1.6, no pin on the
+  cells and macros within a point of 53%, the die equal to the outline and its aspect ratio
+  within 0.02 of 1.6, no pin on the
   north edge, each pin on its own edge and layer and at the edge, layer and shape of its
   row in the pin table, every SRAM in its planned
   orientation and flush with its planned edge, a 2 um halo with no cell inside it, a soft

@@ -293,7 +293,9 @@ RTL freeze
 ----------
 
 The RTL is frozen at the layout that signed off. The outline is fixed at a die of
-165.564 x 105.84 um and a core of 161.244 x 101.52 um (52.6% utilization of the first
-synthesis, aspect 1.588). From here on every RTL change names its reason: a report, a
-review finding or a failing test. Release 1.2 changes the RTL once, for the SRAM clock
+167.508 x 104.61 um (1.6:1, at the die area frozen with the first outline) and a core of
+163.188 x 101.52 um. From here on every RTL change names its reason: a report, a
+review finding or a failing test. Release 1.2 changes the RTL for the SRAM clock
 gates, because the power run record showed the macro clocks running free in idle.
+Release 1.4 changes it for the status copies, because register reads showed ``BUSY`` set
+after a flush with no slot, and ``WINDOWS`` and ``BATCHES`` one copy behind their status bits.
