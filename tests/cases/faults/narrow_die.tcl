@@ -2,5 +2,5 @@
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
-$block setDieArea [odb::Rect_create 0 0 [ord::microns_to_dbu 165.564] [ord::microns_to_dbu 105.84]]
+$block setDieArea [odb::new_Rect 0 0 [ord::microns_to_dbu 165.564] [ord::microns_to_dbu 105.84]]
 write_db $::env(ODB)
