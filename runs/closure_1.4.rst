@@ -89,9 +89,10 @@ Layout
 ------
 
 Both layouts ran the flow of release 1.3 unchanged, with the fitted clock wire estimates
-of ``runs/closure_1.3.rst``. The macros moved by at most 1.944 um, and the estimates held:
-the tree stage trimmed every SRAM clock branch to within 4.3 ps of its aim on the estimate of the adopted layout, and the ECO's trim rounds
-brought each within 7.9 ps of release 1.1 at SS and FF. Figures from the flow's reports
+of ``runs/closure_1.3.rst``. The macros moved by at most 1.944 um, and the estimates held.
+On the adopted layout the tree stage trimmed every SRAM clock branch to within 4.3 ps of its
+aim on the estimate, and in both layouts the ECO's trim rounds brought each pin within
+7.9 ps of release 1.1 at SS and FF. Figures from the flow's reports
 (``reports/`` of each build), SS setup, SS hold and FF hold in ps:
 
 .. list-table::

@@ -201,7 +201,36 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
      - 0
      - 0 (DRC deck)
      - 4,933.0 cells
+   * - `closure 1.4`_, 167.4 x 104.678 um die
+     - 0674b17
+     - final (views, not signed off)
+     - +20.5
+     - 0
+     - +10.7 (SS), +9.9 (FF)
+     - 0
+     - 0 (router)
+     - 9,337
+   * - `closure 1.4`_, 167.508 x 104.61 um die
+     - b48cd64
+     - final
+     - +32.4
+     - 0
+     - +23.7 (SS), +9.1 (FF)
+     - 0
+     - 0 (router)
+     - 9,308
+   * - `release 1.4`_, ``make signoff --record`` from a clean clone
+     - b48cd64 (sign-off run at c377b0d)
+     - sign-off
+     - +31.9
+     - 0
+     - +23.4 (SS), +9.1 (FF)
+     - 0
+     - 0 (DRC deck)
+     - 5,001.1 cells
 
+.. _release 1.4: release.rst
+.. _closure 1.4: closure_1.4.rst
 .. _release 1.2: release.rst
 .. _release 1.3: release.rst
 .. _closure 1.3: closure_1.3.rst
@@ -216,7 +245,8 @@ Figures that rest on the SRAMs' typical-only timing views are estimates.
 
 ``closure_1.2.rst`` records how the gated SRAM clock branch was built and trimmed, and
 ``closure_1.3.rst`` how the pins were fixed, how the branches were brought within 5 ps of
-release 1.1, and where the flow's and sign-off's timing parted.
+release 1.1, and where the flow's and sign-off's timing parted. ``closure_1.4.rst`` records
+the status-copy repair and the 1.6:1 die.
 ``views.rst`` records how the 1.1 timing models and the top's supply joins were made and
 checked. ``power.rst`` records the standard-cell power of the idle, quarter-load and full-load runs and
 the SRAM estimate, and ``worst_paths.rst`` the worst setup and hold paths of the signed-off

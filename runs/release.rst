@@ -1,6 +1,99 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is the layout of the RTL with the status-copy repair in the 167.508 x 104.61 um
+die (``closure_1.4.rst``). ``git clone`` of commit 4f592ef into a fresh folder, with
+``build/`` a link to an empty folder, then ``make THREADS=8`` built the block to GDS. Its
+netlist, final DEF, placed database and final netlist are byte-identical to the working-area
+build from which the views were committed (b48cd64, the same flow inputs), and its GDS and
+SPEF differ only in their dates. The checkout was then fast-forwarded to c377b0d
+(views, documents, a mended fault script), which changes no stage's inputs, so ``make``
+rebuilt nothing.
+
+A first ``make signoff`` in the working area (not recorded) failed ``faults``, because the
+build of the new fault ``die_at_release_1_3_aspect`` called ``odb::Rect_create``, which
+OpenROAD does not have (c377b0d mends it), and ``record``, because the new layout's wire
+length (210,351 um) is off the release 1.3 record. Every other check passed. In the clone,
+a ``make signoff`` killed early had left its own checks running, and the next run's scan
+shift simulation read their log as it was rewritten ("SCAN FAIL no pass line"); it was run
+again with nothing else on the build.
+
+On that build, at c377b0d, ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran the
+project's own checks, found the views built and equal to the committed ones, ran sign-off
+into the build's ``signoff`` folder and then the supply check of a two-instance top on the
+build's abstract, at that run's full-load power::
+
+    PASS  rebuilt      9 of 9 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 99 s
+    PASS  lvs          7 of 7 items passed, 172 s
+    PASS  drc          3 of 3 items passed, 322 s
+    PASS  power        4 of 4 items passed, 328 s
+    PASS  faults       28 of 28 items passed, 1452 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS roia: 30 passed; not applicable: frozen, antenna, levels, record
+    TOP block power 45.78 mW, from build/flow/signoff/report.json
+    PASS u_roia_0 VDD drop 1.74 mV, 0.277 % of 0.63 V, share 0.81 %
+    PASS u_roia_0 VSS drop 4.14 mV, 0.657 % of 0.63 V, share 0.91 %
+    check-top: PASS
+
+``runs/signoff.csv`` is renewed from that run. ``make check-views`` (part of the own
+checks) passed at SS, TT and FF, and ``make check-top`` on the committed abstract passed.
+
+
+Before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Die, aspect ratio
+     - 165.564 x 105.84 um, 1.564
+     - 167.508 x 104.61 um, 1.601
+   * - Die area (sign-off ``goals``)
+     - 17,523.29 um2
+     - 17,523.01 um2
+   * - Setup slack, SS
+     - +25.9 ps
+     - +31.9 ps
+   * - Hold slack
+     - +14.5 ps (SS), +9.9 ps (FF)
+     - +23.4 ps (SS), +9.1 ps (FF)
+   * - Sign-off ``power``, full load (estimate)
+     - 45.9 mW
+     - 45.8 mW
+   * - Standard cells, full / quarter / idle
+     - 11.34 / 3.89 / 1.01 mW
+     - 11.26 / 3.77 / 0.84 mW
+   * - Block, full / quarter / idle (estimate)
+     - 34.33 / 11.09 / 2.30 mW
+     - 34.25 / 10.97 / 2.13 mW
+   * - SRAM clock pins against release 1.1, worst at SS and FF
+     - within 4.9 ps
+     - within 6.9 ps
+   * - Static IR drop (estimate)
+     - 1.12% VDD, 1.03% VSS
+     - 1.13% VDD, 1.03% VSS
+   * - Logic cells (sign-off ``size``), SLVT share
+     - 32,493, 14.61%
+     - 32,985, 10.07%
+   * - Pins moved against the previous release
+     - 0
+     - 67 crop pins, 1.944 um east
+   * - Faults of the own checks
+     - 26
+     - 28
+
+What went unchecked: the DRC deck is sampled by sign-off. The ECO's retry on DRT-1231 did
+not run. The top bench still runs only ``LANE_CHANNELS`` = 4. The two-instance supply check
+places the block in R0 and MY only, so the MX and R180 Pad offsets of the integration note
+are derived and not run. The new tests ran on the RTL only; ``status_copies`` also runs on
+the netlists in sign-off's ``gatesim``.
+
 Release 1.3
 -----------
 
