@@ -41,6 +41,13 @@ build's abstract, at that run's full-load power::
 
 ``runs/signoff.csv`` is renewed from that run. ``make check-views`` (part of the own
 checks) passed at SS, TT and FF, and ``make check-top`` on the committed abstract passed.
+Then ``make release``, run alone on the same build, passed::
+
+    signoff run signoff/roia.toml -D build=build/flow --release --out build/flow/release
+
+    PASS  faults       28 of 28 items passed, 1566 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS roia: 31 passed; not applicable: frozen, antenna, levels
 
 
 Before and after:

@@ -15,10 +15,10 @@ die is 167.508 x 104.61 um (1.601:1) in place of release 1.3's 165.564 x 105.84 
 The RTL no longer raises `BUSY` on a flush with no slot, and `WINDOWS` and `BATCHES` now
 change at the edge of their status bits, so no register read sees the status side of an
 event without its count (`runs/closure_1.4.rst`). The crop pins moved east with the east
-edge, and every other pin kept its position. The layout is built by commit LAYOUT_COMMIT.
+edge, and every other pin kept its position. The layout is built by commit b48cd64.
 A clean clone built it, and `make signoff SIGNOFF_ARGS=--record` on that build, run at
-c377b0d (the same flow inputs), gave **SIGNOFF PASS** (30 passed, 28 faults)
-(`runs/release.rst`).
+c377b0d (the same flow inputs), gave **SIGNOFF PASS** (30 passed, 28 faults), and `make release`, run alone afterwards on the
+same build, **SIGNOFF PASS** (31 passed) (`runs/release.rst`).
 
 **Release 1.3** implemented release 1.2's RTL again with the pins fixed by the pin table
 and the SRAM clock pins back at their release 1.1 latency (f35947d). **Release 1.2** gated
