@@ -77,7 +77,7 @@ load_ff = 5
 figure = "bench_crop_cycles"
 max = 98
 
-# outline fixed at RTL freeze: die 165.564 x 105.840 um, 53% utilization at first synthesis
+# outline fixed at RTL freeze at this area: die 167.508 x 104.610 um (1.6:1) since release 1.4, 53% utilization at first synthesis
 [[goal]]
 figure = "die_area_um2"
 min = 17523.0
