@@ -379,8 +379,23 @@ after it reads low, except after ``core_rst_n`` alone, when a window may be offe
 once, because ``feat_ready`` waits for the image. Otherwise the geometry of a window
 offered earlier is not defined.
 Writes close together never tear an image: the core receives the last one written.
-``FLUSH_PENDING`` is high from a ``FLUSH`` write until the core has taken the request
-(a write during a core reset is dropped, see Resets).
+``FLUSH_PENDING`` is high from a ``FLUSH`` write until the register side has seen the
+core take the request (a write during a core reset is dropped, see Resets). Counted in
+rising edges of ``apb_clk`` after the edge at which the write completes, it is low, unless
+another ``FLUSH`` has been written since:
+
+- from the fifth edge when no earlier flush request is crossing;
+- from the twelfth edge at the latest. The twelfth is reached when the write completes at
+  the very edge at which an earlier request starts to cross, so that its own request waits
+  until that handshake is over.
+
+These bounds allow each of the handshake's two synchronizers to resolve at its third edge;
+where both resolve at their second, the edges are the fourth and the ninth. A read returns
+``FLUSH_PENDING`` as it was when its setup phase began, so a read whose setup phase begins at
+or after that edge returns 0. Once ``FLUSH_PENDING`` reads 0 the request has taken effect.
+While it still reads 1 the core may already have taken the request, so a ``FLUSH`` written
+then can be a request of its own.
+
 ``WINDOW_LOADED`` is high while a complete window is held, ``BUSY`` while any box is
 queued, held by the stepper, being sampled, or in a batch that has not yet left, and
 ``QUEUE_COUNT`` gives the boxes in the queue (0 to 8). ``QUEUE_COUNT`` does not count the
