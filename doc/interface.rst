@@ -280,7 +280,11 @@ A flush when the current batch has no slot does nothing. A box that is still in 
 or held by the stepper ahead of its sampling, has no slot yet, and ``QUEUE_COUNT`` = 0
 does not show that the last box has one. A box has its slot once ``CROPS`` counts it, so
 a ``FLUSH`` written after ``CROPS`` has counted the last box sent closes that box's batch.
-Flush requests written while an earlier one has not yet taken effect are merged into it.
+A ``FLUSH`` write that completes before the ``apb_clk`` edge at which an earlier flush
+request starts to cross is merged into that request; one that completes at that edge or
+later is a request of its own. A request with none crossing ahead of it starts to cross at
+the first edge after its write, so only a request that waits behind another takes in later
+writes.
 Batches leave in the order in which they closed, each only after all of its crops are
 complete. Boxes leave in the order in which they were accepted, across windows too.
 
@@ -412,23 +416,29 @@ that causes it (a descriptor for ``QUEUE_COUNT`` and ``BUSY``, the 512th beat fo
 ``WINDOW_LOADED`` and ``WINDOWS``, word 255 for ``BUSY`` and ``BATCHES``), and a counter
 enters the same copy as the status bit of the same event. ``CROPS`` and ``REPLAYS`` count
 events inside the block. The core takes a copy at the ``core_clk`` edge that follows a
-change, and the copy is in place from the third rising edge of ``apb_clk`` after the edge
-at which it was taken. A change that comes while a copy is still crossing goes with the
+change. The copy is in place from the fourth rising edge of ``apb_clk`` after the edge at
+which it was taken, or from the third when its synchronizer resolves at its second edge,
+and never before the third. A change that comes while a copy is still crossing goes with the
 next copy, which is taken once the handshake of the earlier one is over. A read returns
 the copy that was in place when its setup phase began. Counted in rising edges of
 ``apb_clk`` after the ``core_clk`` edge at which a counter or status bit changes, the new
 value is in place:
 
-- from the third edge when no copy is crossing, or the fourth when the first ``apb_clk``
+- from the fourth edge when no copy is crossing, or the fifth when the first ``apb_clk``
   edge comes one ``core_clk`` cycle or less after the change;
-- from the ninth edge at the latest. The ninth is reached when the change comes at the
-  very edge at which a copy is taken, so that this copy just misses it.
+- from the twelfth edge at the latest. The twelfth is reached when the change comes at the
+  very edge at which a copy is taken, so that this copy just misses it and the next one
+  waits until its handshake is over.
 
-A read whose setup phase begins before the third edge therefore returns the old value, and
-one whose setup phase begins after the ninth returns the new one. At these clocks, a read that
-starts less than 20 ns after a change never shows it, and one that starts more than 90 ns
-after it always does. The copies read as zero after ``apb_rst_n`` until the first copy
-arrives.
+These bounds allow each of the copy handshake's two synchronizers to resolve at its third
+edge; where both resolve at their second, the edges are the third (the fourth when the
+first ``apb_clk`` edge comes one ``core_clk`` cycle or less after the change) and the ninth.
+The new value is never in place before the third edge. A read whose setup phase begins
+before the third edge therefore returns the old value, and one whose setup phase begins at
+or after the twelfth returns the new one. At these clocks, a read that starts less than
+20 ns after a change never shows it, and one that starts more than 120 ns after it always
+does (90 ns where both synchronizers resolve at their second edge). The copies read as zero
+after ``apb_rst_n`` until the first copy arrives.
 
 Two accesses never meet inside the block: APB is the only writer of the registers.
 A register write and a core event on the same counter do not exist (the counters are

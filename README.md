@@ -126,10 +126,6 @@ a commit of its own (`doc/flow.rst`, Pins).
   for the integration note but held by no check. A die height off the 0.006 um grid left MX
   and R180 without an origin on the site grid in a first layout of release 1.4, and only the
   report showed it (`runs/closure_1.4.rst`).
-- The status copy bounds in the interface (Registers: in place from the third or fourth
-  `apb_clk` edge, the ninth at the latest) count every synchronizer as resolving at its
-  second edge, while the `FLUSH_PENDING` bounds allow the third. With third-edge
-  resolution the copy bounds are later; they have not been derived again.
 - The grant-to-write latency check, the idle clock-gate check, the SRAM clock gate check and
   the status order check run in `tb/rtl_checks.sh`, bound into the RTL, and not inside sign-off's bench runs:
   sign-off's design rule keeps the bench at the ports, because the same bench runs on
